@@ -1,0 +1,24 @@
+{
+  "top": "scheldt_cal",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 12.698, "target_ns": 12.698},
+    {"port": "clk_obs", "period_ns": 12.698, "target_ns": 12.698},
+    {"port": "clk_ring", "period_ns": 50.0, "target_ns": 50.0},
+    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_obs_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "scheldt_cal_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "spec": "doc/plan.rst",
+  "model": "model/engine.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["VHDL Kullanarak OFDM Gerceklenmesi (OFDM implementation using VHDL), master's thesis, sections 4.3 and 5.2 to 5.3"]}
+}

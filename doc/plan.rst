@@ -1,0 +1,551 @@
+Scheldt-CAL specification
+=========================
+
+Scheldt-CAL is the background segment calibration engine of one channel of a
+14-bit, 2.52 GS/s transmit DAC. It trims the current and the delay of the 63
+unary MSB segments while the DAC carries live traffic. Each of the 126 trims is
+dithered by its own Walsh code of length 128. The engine captures what the
+observation ADC sees, removes the expected signal, correlates the magnitude of
+the residual with each trim's code, and steps each trim against its gradient
+by a power-of-two gain. The block is one flat level, ``scheldt_cal``, in
+sky130hd with eight SRAM macros, clocked at 78.75 MHz.
+
+The port and register behaviour that a testbench checks is in
+:doc:`interface`. This document gives the algorithm, the schedule, the clocking
+and the physical plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ref_data --> reference delay (RD0, RD1) --+
+                                             v
+   obs_data --> FIFO (clk_obs -> clk_core) --> capture --> bank A or B (CA0/CA1, CB0/CB1)
+                                                                 |
+                                 broadcast <---------------------+
+                                     |
+                               LANES correlator lanes --> gradients (GR)
+                                                               |
+                           trim state (TS) <--> trim update <--+--> trim_data
+   dither counter --> dither_chip
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``cal_dither``
+     - clk_core
+     - Cycle counter and 126 registered Walsh chips on ``dither_chip``
+   * - ``cal_obs_fifo``
+     - clk_obs, clk_core
+     - Asynchronous FIFO of 8 words of 25 bits, Gray pointers
+   * - ``cal_ref_delay``
+     - clk_core
+     - Reference delay line in two 256x32 macros, one per instant
+   * - ``cal_capture``
+     - clk_core
+     - Pairing, residual arithmetic, capture window, bank writes
+   * - ``cal_broadcast``
+     - clk_core
+     - Bank select, residual magnitude, registered fan-out to lane groups
+   * - ``cal_lane``
+     - clk_core
+     - Chip sign, state and transition gating, two 30-bit accumulators
+   * - ``cal_trim_update``
+     - clk_core
+     - Integrator update, saturation, skid buffer, trim port
+   * - ``cal_sequencer``
+     - clk_core
+     - Block, capture and pass schedule, drain, interlocks, trim-state
+       initialization
+   * - ``cal_registers``
+     - clk_core
+     - Configuration and status registers, ring command execution
+   * - ``cal_config_sync``
+     - clk_ring, clk_core
+     - Four-phase request and acknowledge between the ring and the core
+   * - ``cal_ring``
+     - clk_ring
+     - Ring frame stage and command issue
+
+Technology cells stand only in wrappers: ``cal_sram_512x32`` and
+``cal_sram_256x32`` (macro and read-data register), ``cal_clock_gate``
+(sky130_fd_sc_hd__sdlclkp, test enable on ``scan_en``), ``cal_clock_mux``
+(functional or scan clock), ``cal_clock_delay`` (a chain of clock delay cells
+on the scan clock), ``cal_sync`` (two flip-flops) and ``cal_reset_sync``
+(asynchronous assertion, synchronous release, bypassed by ``test_mode``).
+
+Sample streams
+--------------
+
+An observed instant is one ADC sample. The ADC delivers two per clk_core
+cycle, so a cycle carries instants 2c and 2c+1. The reference port carries
+the DAC's view of the same two instants. Each reference instant is 20 bits:
+the 14-bit DAC sample in offset binary and the 6-bit MSB code of the DAC
+sample just before it. The MSB code of a sample is its top six bits, so
+segment *s* (0 to 62) is on when the code is above *s*.
+
+A block is 1,024 observed instants, which is 512 cycles and exactly one
+period of the dither codes.
+
+Dither
+------
+
+The dither counter is a 9-bit cycle counter that runs freely from the release
+of the core reset. Chip *n* = counter[8:2], so a chip lasts four cycles and the
+code period is 512 cycles. Trim *k* (0 to 62 for the current trims of
+segments 0 to 62, 64 to 126 for the delay trims of segments 0 to 62) uses the
+Walsh-Hadamard code of index *k* + 1, whose chip *n* is +1 when the parity of
+(*k* + 1) AND *n* is even and -1 when it is odd. Codes 0 and 64 are unused.
+The codes are orthogonal over one period, and none is constant.
+
+Chip alignment
+--------------
+
+The dither reaches an observed sample after the loop latency of the front
+end, the DAC, the ADC and the FIFO. A programmable chip phase *p* (0 to 1023
+instants) is added to the sample index before the lanes form the chip:
+*n* = ((*t* + *p*) mod 1024) / 8 for sample *t* of a block. The window stays
+one full period, so orthogonality holds at any phase. The chip phase is
+independent of the reference delay, because the front end's dither and
+reference latencies differ.
+
+Reference delay
+---------------
+
+The reference delay writes each reference instant with its ``ref_valid`` into
+the macro of its parity (RD0 even, RD1 odd) at a running write address, one
+word per macro per cycle. It reads the two macros at their own addresses, so
+the delay *D* counts in instants (4 to 509). An odd delay pairs across a word
+boundary, and the two read words then swap places. The pair of ADC instants
+that the FIFO delivers in cycle *c* is paired with reference instants
+2*c* - *D* and 2*c* + 1 - *D*, where reference instant 2*c'* + *i* is half *i*
+of ``ref_data`` in cycle *c'*. The floor of 4 keeps the two addresses of one
+macro at least two cycles apart, since the macro does not define a read and a
+write of one address in the same cycle.
+
+Residual
+--------
+
+For each paired instant, with *y* the signed 12-bit ADC sample and *x* the
+DAC sample converted to signed (*x* = sample - 8192), the capture unit forms
+
+.. code-block:: text
+
+   term = (x * GAIN) >>> 9                   14 x 16 bits, 30-bit product
+   full = (y <<< 8) - term - OFFSET           23-bit signed
+   r    = full saturated to 20-bit signed
+
+``GAIN`` is unsigned with unity at 0x8000, and ``OFFSET`` is signed in units of
+1/256 ADC LSB. At unity gain a full-scale DAC sample and a full-scale ADC
+sample both map to 2^19. The arithmetic takes three registered stages
+(partial products, final add, offset and saturation), because one stage needs
+about 13 ns at the slow corner.
+
+The capture word of one instant is {prior MSB code, MSB code, *r*}, 6 + 6 + 20
+bits. Even instants go to macro 0 and odd ones to macro 1 of the bank, at the
+address of the pair's cycle within the window.
+
+The capture unit also sums min(\|*r*\|, 2^19 - 1) over the 1,024 instants of a
+window. A completed window copies the sum to ``RESIDUAL_SUM``. With trim
+updates disabled, software can step the reference delay and the chip phase
+and read this sum to find the alignment (see `Alignment search`_).
+
+Correlation
+-----------
+
+A lane despreads one segment *s* per pass, for its current trim *s* and its
+delay trim 64 + *s*. For every instant *t* of the replayed block it uses the
+residual magnitude *m* = min(\|*r*\|, 2^19 - 1), which the broadcast forms once
+for all lanes, and
+
+.. code-block:: text
+
+   on    = (msb > s)
+   trans = (msb > s) != (prior > s)
+   acc_current += on    ? chip(k = s,      t) * m : 0
+   acc_delay   += trans ? chip(k = 64 + s, t) * m : 0
+
+The dither moves the DAC output by a small amount *d* x chip whenever the trim
+acts (the segment is on, or toggles). The magnitude of the residual then
+changes by *d* x chip x sign(*e*), where *e* is the residual without the
+dither. The correlation therefore estimates *d* times the derivative of the
+mean absolute residual with respect to the trim, which is zero at the optimum
+and changes sign with the error. A plain signed residual would instead
+measure *d* itself, a bias that drives every trim into saturation. The delay
+terms carry no transition direction, since the magnitude already carries it.
+Terms of order *d* that come from products of two codes are small once the
+residual exceeds the summed dither, which the ADC's quantization and the
+signal's own errors ensure; the reference model measures the remaining bias.
+
+Each accumulator is 30-bit signed. A block sums 1,024 terms of at most
+2^19 - 1, so it cannot overflow.
+
+Passes
+------
+
+The correlator has ``LANES`` lanes. A block needs *P* = ceil(63 / LANES)
+passes of 512 cycles. Lane *l* in pass *q* holds segment *s* = *q* x LANES + *l*
+when *s* is 62 or below, and is idle otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Passes
+     - Cycles per block
+   * - 12
+     - 6
+     - 3,072
+   * - 13
+     - 5
+     - 2,560
+   * - 16
+     - 4
+     - 2,048
+   * - 21
+     - 3
+     - 1,536
+
+Only these four counts in the accepted range of 12 to 21 are not beaten by a
+smaller count at the same throughput. The specification's throughput goal of
+2,048 cycles leaves 16 and 21. ``LANES`` is the one whose first synthesis
+comes nearest 36,000 logic cells (see the trial synthesis record in runs/).
+
+At the end of a pass each lane copies its two accumulators into drain
+registers and restarts at once. During the next 512 cycles the sequencer
+writes the drained sums of the lanes that held a segment into the gradient
+macro, one word per cycle, at address {half, *k*}. Every block thus writes
+exactly 126 words into its own half of 128. The half alternates from block to
+block.
+
+Trim update
+-----------
+
+Each trim *k* has a 32-bit signed integrator word in the trim-state macro at
+address *k*. The update of a block reads the block's gradient *g* (the 30-bit
+sum, sign-extended) and the state, and writes
+
+.. code-block:: text
+
+   state' = saturate32(state - (g >>> STEP_SHIFT))
+   value  = state'[31:13]
+
+then sends {*k*, value} on the trim port. The update handles one trim per
+cycle in pass order: pass 0 first, and within a pass lane 0 first, each
+lane's current trim before its delay trim. The earlier passes' entries are
+read while the last pass drains, so the 126th trim reaches the port about
+135 cycles after the last pass ends when ``trim_ready`` stays high.
+
+``trim_ready`` low stalls the output through a skid buffer deep enough for
+every trim in flight. No state read is issued while the skid buffer could
+overflow, and every read word is written back before the stall takes hold, so
+a stall leaves no read-modify-write open. A ring access to trim state is
+served when the update is idle or stalled in this way, so it always sees a
+word that is either fully updated or not yet read.
+
+After each core reset the sequencer writes zero into all 128 trim-state
+words. Until that is done, which takes 128 cycles, no calibration starts and
+ring accesses to trim state wait.
+
+Block schedule
+--------------
+
+The capture banks are double buffered. While bank X is replayed, the next
+block is captured into bank Y during the last pass of that replay, starting
+on a code boundary (dither counter at 0). The update for bank X runs in the
+cycles after its last pass, when no capture is active, so a captured block
+never straddles a trim change. The effect of an update shows two blocks
+later, as is normal for an integrating loop.
+
+Three interlocks keep back-pressure and errors to whole code periods:
+
+1. A bank is replayed only after a complete capture.
+2. A capture starts only at a code boundary at which no replay is running or
+   the running replay starts its last pass. It therefore ends exactly when
+   that pass ends, before its update starts. No update is then pending or
+   running, and 256 cycles have passed since the last update ended, because
+   the loop takes up to that long (the reach of the reference delay) to show
+   a trim change at the FIFO output.
+3. A replay starts only when the update that last read its gradient half has
+   finished. Interlock 2 already implies this; it is also asserted in the
+   testbench.
+
+An update that finds the update unit busy waits for it. When a capture is
+aborted, or is barred at the start of the last pass, the replay ends, its
+update runs, and the next capture starts at the first code boundary that
+interlock 2 allows, with the lanes idle until it completes. With no stall
+that is the second code boundary after the last pass, so that block period
+grows by 1,024 cycles (512 for the barred period and 512 for the capture
+alone).
+
+Errors
+------
+
+A pair with ``obs_valid`` low, or whose delayed ``ref_valid`` is low, inside
+a capture window aborts the capture. The bank is not marked full, and the
+sticky ``capture_aborted`` status bit is set.
+
+A FIFO overflow or underflow, or a reset of either FIFO side, changes the
+latency from the ADC to the capture by an unknown number of cycles. Each sets
+the sticky ``alignment_lost`` bit and clears ``cal_enable``. Calibration then
+resumes only when the ring sets ``cal_enable`` again.
+
+Clearing ``cal_enable``, by the ring or by an error, aborts a capture in
+progress without setting ``capture_aborted`` and starts no new one. A replay
+in progress and its update still complete, since their bank was captured
+before the change.
+
+Alignment search
+----------------
+
+After a FIFO restart the latency from the ADC to the capture can differ by a
+cycle, so the right reference delay can move by two instants, and the chip
+phase with it. With ``update_enable`` clear the engine captures and replays
+but never updates, and each completed window renews ``RESIDUAL_SUM``.
+Software steps ``REF_DELAY`` over the expected range, reads the sum after the
+next capture, takes the delay with the smallest sum, moves the chip phase by
+the same number of instants, and then sets ``update_enable``.
+
+Configuration timing
+--------------------
+
+Ring writes take effect in the core cycle in which the command executes.
+Units sample their settings at defined points so that a block is processed
+with one consistent set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Sampled
+   * - ``GAIN``, ``OFFSET``
+     - at the start of each capture window
+   * - ``REF_DELAY``
+     - continuously; a change moves the pairing one pipeline delay later
+   * - ``FIFO_START``
+     - when the FIFO primes
+   * - ``CHIP_PHASE``
+     - at the start of each capture window, stored with the bank
+   * - ``STEP_SHIFT``, ``update_enable``
+     - at the start of each update
+   * - ``cal_enable``
+     - at every code boundary
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - clk_core
+     - 12.698 ns (78.75 MHz)
+     - West edge, shared with the front end
+     - All units but the FIFO write side and the ring stage, and all 16
+       macro clock pins
+   * - clk_obs
+     - 12.698 ns, asynchronous
+     - South edge, forwarded by the ADC
+     - FIFO write side
+   * - clk_ring
+     - 50 ns, asynchronous
+     - North edge
+     - Ring stage and ring side of the handshake
+   * - clk_scan
+     - 40 ns, shift mode only
+     - North edge
+     - Every register through the clock mux at each root
+
+Each functional clock passes a ``cal_clock_mux`` at its root, which selects
+clk_scan when ``test_mode`` is 1. The clk_obs and clk_ring muxes take clk_scan
+through a ``cal_clock_delay``, sized so that in shift mode the registers of
+the three trees arrive within 0.6 ns of one another at the slow and the fast
+corner. Without it the core tree, about 2.5 ns deeper than the two small
+ones, would put the scan port registers far from their mean arrival and make
+every functional crossing a clk_scan path with that skew.
+
+The top-level instances that the constraints and the flow find are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Function
+   * - ``u_core_clock_mux``, ``u_obs_clock_mux``, ``u_ring_clock_mux``
+     - Root clock muxes (cell instance ``u_cell`` inside)
+   * - ``u_scan_delay``
+     - clk_scan delay into the obs and ring muxes
+   * - ``u_core_reset_sync``, ``u_obs_reset_sync``, ``u_ring_reset_sync``
+     - Reset synchronizers
+   * - ``u_capture_a0``, ``u_capture_a1``, ``u_capture_b0``,
+       ``u_capture_b1``
+     - Capture macros CA0, CA1, CB0, CB1 (macro instance ``u_macro`` inside)
+   * - ``u_ref_delay/u_ref_even``, ``u_ref_delay/u_ref_odd``
+     - Reference delay macros RD0, RD1
+   * - ``u_gradient``, ``u_trim_state``
+     - Gradient macro GR and trim-state macro TS
+   * - ``g_lane[i].u_lane``
+     - Correlator lanes
+
+Modes
+-----
+
+``func`` has the three functional clocks with ``test_mode`` and ``scan_en`` at
+0. ``shift`` has only clk_scan, with ``test_mode`` and ``scan_en`` at 1: every
+clock gate is open and every reset synchronizer is bypassed, so the reset
+ports must be held high. The scan ports stand in the RTL with their outputs
+tied low. The flow replaces the flip-flops by scan flip-flops after the
+floorplan and stitches eight chains by location after the first global
+placement. Chains 0 to 5 hold clk_core registers, chain 6 clk_obs and chain 7
+clk_ring, so no chain crosses between trees and no lockup latch is needed. No
+chain ends on the first stage of a synchronizer.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write pointer to clk_core, read pointer to clk_obs
+     - Gray code through ``cal_sync``; FIFO words qualified by the read pointer
+   * - Ring request to clk_core, acknowledge to clk_ring
+     - Four-phase handshake through ``cal_sync``; command and read data held
+       static while their request or acknowledge is high
+   * - Resets into other domains
+     - ``cal_sync`` of the foreign reset, used as a synchronous clear
+
+In ``func`` each crossing is bounded by ``set_max_delay -ignore_clock_latency``
+of one clk_core period, with ``set_false_path -hold``. In ``shift`` the
+balanced trees make them ordinary clk_scan paths, timed as such.
+
+Resets
+------
+
+Each domain has its own active-low asynchronous reset: ``rst_core_n``,
+``rst_obs_n`` and ``rst_ring_n``. Inside its own domain a reset asserts
+asynchronously and releases through ``cal_reset_sync``. A signal that another
+domain samples is never cleared asynchronously: the other domain sees the
+reset through a ``cal_sync`` of its own, so assertion and release both reach
+it on its clock edges, and it clears its side synchronously. This keeps a
+reset of one domain from changing a register that a running domain samples
+in mid-cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - Core logic and registers return to their reset values and the trim
+       state is cleared again after release. The FIFO resets as one unit.
+       ``trim_valid`` is low and ``dither_chip`` is all zero. Ring commands
+       are answered as not accepted until the core is out of reset.
+   * - ``rst_obs_n``
+     - The FIFO resets as one unit, the core sets ``alignment_lost`` and
+       clears ``cal_enable``. A capture in progress is aborted. Other core
+       state is kept.
+   * - ``rst_ring_n``
+     - The ring stage and the ring side of the handshake reset. A command
+       that the core has not yet seen is dropped; one it has seen completes.
+       Configuration is kept. ``ring_frame_out`` and ``ring_data_out`` are
+       low.
+
+Each reset must be held low for at least 400 ns (8 clk_ring cycles, 31
+clk_core cycles) with all three functional clocks running. That covers the
+two-stage synchronizers of the other domains, the FIFO's clear on both sides
+and the handshake's return to idle.
+
+Floorplan
+---------
+
+The die is wide, with the front end to the west. The core is sized at 46%
+utilization, standard cells (after the scan swap) and macros over the core
+area, at an aspect ratio of 1.6:1. The macro area is 4 x 683.1 x 416.54 plus
+4 x 479.78 x 397.5 um2, 1.901 mm2. With about 0.45 mm2 of standard cells the
+core is about 2,860 x 1,790 um; the trial synthesis gives the exact figure.
+
+Macros stand in two rows with a band of logic between them, and the capture
+banks at the east end of both rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - West part of the row
+     - East part of the row
+   * - North row, MX (read port faces south)
+     - TS, GR
+     - CB0, CB1
+   * - Middle band
+     - Trim update, dither, west-edge registers
+     - Lane array, broadcast
+   * - South row, R0 (read port faces north)
+     - RD0, RD1
+     - CA0, CA1
+   * - South channel
+     - Reference write, FIFO at the obs pins, capture datapath
+     - Bank A write
+
+Both banks' read ports face the lane array, so the broadcast stays inside the
+band. Macros are at least 60 um apart and 150 um from the west edge, so that
+the 197 front-end pins reach the core. The north row is 2 x 479.78 +
+2 x 683.1 + 3 x 60 + 150 = 2,656 um long, which fits the core width. The
+west-edge pins run, from south to north, reference, clk_core at mid-height,
+dither and trim. The observation port is on the south edge and the ring and
+scan ports are on the north edge.
+
+The power grid has met1 rails, met4 straps between the macros and met5 straps
+over the whole core that join the macros' met4 supply pins. Signals route on
+met1 to met4. The block's supply pins are its met5 straps.
+
+Clock tree
+----------
+
+clk_core enters at mid-height on the west edge and passes its mux beside the
+pin. A placed trunk of strong clock buffers runs east along the middle band
+and feeds taps in the lane array, the west-edge registers and the trim
+update, and two or three taps along each of the south and north channels,
+since one tap cannot span a channel. The tree builder works below the taps
+only. Macro clock pins are leaves of the same tree as the registers that
+exchange data with them.
+
+The insertion limit is 3.5 ns at the slow corner, to match the front end's
+tree, with 0.6 ns of skew. A clkbuf_16 trunk takes about 0.5 ns/mm, so the
+trunk with its mux takes about 2.0 ns to the farthest tap, which leaves 1.3 ns
+below any tap for one clock gate and two buffer levels. No clk_core sink is
+placed east of the macro rows. Clock gates sit at the taps of their clusters
+(capture datapath, each lane group, trim update, configuration) so that gated
+and free branches see the same depth.
+
+clk_obs has a small tree at the south edge. Its insertion must stay near
+1.0 ns, because the minimum input delay is 1.0 ns at the pin and any excess is
+paid for in hold buffers. clk_ring has a small tree at the north edge.
+
+Budgets
+-------
+
+At the slow corner a clk_core path has 12.698 ns less 0.38 ns of uncertainty
+and 5% derates, about 11.7 ns. The reference inputs arrive 5.1 ns into the
+cycle and the outputs must leave 6.4 ns before its end, so about 7.2 ns and
+5.9 ns remain inside the block, and the port registers sit within 200 um of
+their pins. Macro read data arrive about 6.9 ns after the rising edge with
+the 10% derate on their typical-only view, which leaves about 5 ns to the
+register beside the macro. The accumulate loop, a 30-bit add with its
+gating, takes about 4.5 ns and cannot be pipelined, because the broadcast
+feeds every lane every cycle.
+
+Hold buffers may take at most 8% of the standard-cell area, about
+36,000 um2 at the estimated size. They are expected at the obs inputs, at
+the macro inputs at the fast corner and on shift paths at the fast corner.
