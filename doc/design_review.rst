@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading it, one kind of
+failure at a time: ordinary operation; limits, errors and mode changes; and
+the budgets. A second reading of the plan and the requirements added cases
+R-1 to R-5. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The testbench runs are
+named by their plusargs (``test=workload`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The lanes took the chip from the generator's code boundary, but an
+       observed sample shows the dither a loop latency earlier. At one chip
+       of latency Walsh code 1 correlates to -1 with itself and its trim
+       runs into saturation.
+     - Serious
+     - Programmable chip phase in instants, separate from the reference
+       delay.
+     - ``test=latency``: loop latencies odd in chips and in instants
+   * - DR-2
+     - One delay in cycles for both reference macros aligns only an even
+       number of instants; at 61 instants every setting is one instant off.
+     - Serious
+     - The two reference macros are read at their own addresses; the delay
+       counts in instants (4 to 509) with a swap across the word boundary.
+     - ``test=latency``: odd instant latency
+   * - DR-3
+     - A one-cycle ``obs_valid`` gap lowered the FIFO level without an
+       underflow and misaligned every later sample silently.
+     - Serious
+     - ``obs_valid`` is a 25th FIFO bit written every clk_obs cycle;
+       ``ref_valid`` is stored with the reference; an invalid pair aborts
+       the capture; overflow, underflow and FIFO reset set
+       ``alignment_lost``.
+     - ``test=gaps``: gaps on both valids, slow and fast clk_obs
+   * - DR-4
+     - A capture aborted in the last code period of a replay retried where
+       the bank's replay and the trim update run.
+     - Serious
+     - Replay only complete captures; captures start only with a last pass
+       or with the lanes idle, after the update and the 256-cycle loop.
+     - ``test=aborts``: abort in the first and the last cycle
+   * - DR-5
+     - ``rst_core_n`` alone zeroed the read pointer while the writer ran;
+       ``rst_obs_n`` changed three Gray bits at once; ``rst_ring_n`` toggled
+       the request.
+     - Serious
+     - The FIFO resets as one unit; foreign resets arrive through
+       synchronizers and clear synchronously; four-phase handshake; 400 ns
+       minimum reset length.
+     - ``test=resets``: each reset alone in mid-traffic and all together
+   * - DR-6
+     - A long ``trim_ready`` low let trims change inside the next capture,
+       let the next drain overwrite unread gradients, and held the
+       handshake with a waiting ring access.
+     - Serious
+     - Capture and drain interlocks; no trim-state read with the skid buffer
+       full; ring trim-state accesses served during a stall.
+     - ``test=stalls``: low for 1, 500 and 3,000 cycles, toggling, ring
+       access during the stall
+   * - DR-7
+     - Draining every lane every pass needs 144 words a block at 12 lanes,
+       more than the 128-word half.
+     - Serious
+     - Only lanes that hold a segment drain, at {half, trim index}: 126
+       words a block at every lane count.
+     - RTL assertion that no drain writes outside its half, active in every
+       run
+   * - DR-8
+     - In shift mode the three trees arrive 1.2, 2.0 and 3.5 ns after
+       clk_scan, so scan port registers and functional crossings see up to
+       2.3 ns of skew.
+     - Serious
+     - clk_scan reaches the obs and ring muxes through ``cal_clock_delay``,
+       sized so all three arrive within 0.6 ns at ss and ff.
+     - Own skew script per mode at ss and ff after each tree build;
+       sign-off's clocks check in ``shift``
+   * - DR-9
+     - A clkbuf_16 trunk reaches only the die centre in 1.5 ns; one tap per
+       channel ends at 3.5 to 3.8 ns.
+     - Serious
+     - Trunk of about 2.0 ns, two or three taps per channel, at most 1.3 ns
+       below a tap, no sink east of the macro rows.
+     - Own insertion script per sink class after each tree build
+   * - DR-10
+     - The 14 x 16-bit product with offset and saturation needs 12.6 to
+       14 ns at ss in one stage.
+     - Serious
+     - Three registered stages.
+     - Placed timing at ss of the trial netlist
+   * - DR-11
+     - At 17 to 20 lanes a block still takes four passes, so the extra lanes
+       add area but no throughput.
+     - Moderate
+     - ``LANES`` is 12, 13, 16 or 21; with the 2,048-cycle goal, 16 or 21,
+       the one nearer 36,000 logic cells.
+     - Trial synthesis record in runs/
+   * - DR-12
+     - Sizing the core before the scan swap puts the floorplan at 46.6%.
+     - Low
+     - The core is sized from the area after the swap.
+     - CI floorplan check (utilization)
+   * - DR-13
+     - Flat synthesis merges the broadcast copies into one flop that drives
+       every lane.
+     - Low
+     - The broadcast registers are kept in synthesis.
+     - Count of broadcast registers in the synthesized netlist
+   * - R-1
+     - The lanes correlated the signed residual with the chip. With a
+       perfect DAC the dither itself gives +d per on-sample, so every
+       current trim steps the same way each block until it saturates, and
+       a static error averages out.
+     - Serious
+     - The lanes correlate the residual's magnitude, so the sum estimates
+       the dither times the slope of the mean absolute residual, which is
+       zero at the optimum and changes sign with the error. The delay terms
+       carry no direction sign.
+     - Reference model's closed-loop study; ``test=workload`` convergence
+   * - R-2
+     - With an update stalled past the parallel capture's slot, the next
+       code boundary coincides with the end of the last pass and the update
+       that follows runs inside the capture.
+     - Serious
+     - A capture starts only with the start of a last pass or with the
+       lanes idle, so it ends before the update it precedes; the retry
+       growth is 1,024 cycles.
+     - ``test=stalls``: no trim word inside a capture window
+   * - R-3
+     - An asynchronously asserted reset of one domain changed signals that
+       the running other domain samples, in mid-cycle; a falling toggle
+       looked like a new request.
+     - Serious
+     - Foreign resets reach a domain through ``cal_sync`` and clear
+       synchronously; handshake data registers have no reset; a four-phase
+       handshake, whose request falls only to idle.
+     - ``test=resets``: all resets together in each cycle of a crossing
+   * - R-4
+     - The trim state in SRAM had no defined value after a core reset, so
+       the first update integrated from random words.
+     - Serious
+     - The sequencer writes zero into all 128 words after each core reset
+       before calibration or ring access; macro controls are never
+       cleared asynchronously.
+     - ``test=resets``: trim state reads zero after ``init_done``
+   * - R-5
+     - After a FIFO restart the latency moves by a cycle and nothing lets
+       software find the new reference delay.
+     - Moderate
+     - ``RESIDUAL_SUM`` and ``update_enable`` let software search the delay
+       and the chip phase with trims frozen.
+     - ``test=workload`` starts with the alignment search
