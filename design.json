@@ -1,6 +1,6 @@
 {
   "top": "scheldt_cal",
-  "files": [],
+  "files": ["rtl/cal_sync.sv", "rtl/cal_reset_sync.sv", "rtl/cal_clock_gate.sv", "rtl/cal_clock_mux.sv", "rtl/cal_clock_delay.sv", "rtl/cal_sram_512x32.sv", "rtl/cal_sram_256x32.sv", "rtl/cal_dither.sv", "rtl/cal_obs_fifo.sv", "rtl/cal_ref_delay.sv", "rtl/cal_capture.sv", "rtl/cal_broadcast.sv", "rtl/cal_lane.sv", "rtl/cal_trim_update.sv", "rtl/cal_sequencer.sv", "rtl/cal_registers.sv", "rtl/cal_config_sync.sv", "rtl/cal_ring.sv", "rtl/scheldt_cal.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 12.698, "target_ns": 12.698},
@@ -13,7 +13,7 @@
     {"port": "rst_obs_n", "active": "low", "sync": false},
     {"port": "rst_ring_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "scheldt_cal_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "bench": {"top": "scheldt_cal_tb", "files": ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": []},
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
