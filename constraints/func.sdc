@@ -81,3 +81,12 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # a synchronizer takes the old or the new value alike, so hold is not checked
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# scan ports
+# The tester holds the scan ports idle in func, so they are bounded like
+# asynchronous ports and have no port budget in this mode.
+set_max_delay 12.698 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# an idle input has no hold relation to the functional clocks
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# the scan outputs follow the last register of each chain and nobody reads them in func
+set_max_delay 12.698 -ignore_clock_latency -to [get_ports {scan_out[*]}]
