@@ -4,7 +4,7 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQUIV := eqcheck
-EQUIV_WALL_S := 1800
+EQUIV_WALL_S := 600
 
 # kit views
 PDK_ROOT ?= /opt/pdk
