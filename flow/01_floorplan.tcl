@@ -194,8 +194,6 @@ foreach {left right} [list $ts $gr $cb0 $cb1 $rd0 $rd1 $ca0 $ca1] {
   $blockage setSoft
 }
 
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
-
 # pins
 proc pin_row {names edge from to} {
   set count [llength $names]
@@ -248,6 +246,81 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] has no place"
   }
 }
+
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+
+# root clock cells beside their pins, on free sites between the taps
+# a row that holds a fixed cell before tapcell is not cut at the macros
+proc place_beside {pattern x y} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances match $pattern"
+  }
+  set inst [lindex $found 0]
+  set width [[$inst getMaster] getWidth]
+  set x [dbu [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]]
+  set y [dbu [expr {$::core_y0 + round(($y - $::core_y0) / $::row_height) * $::row_height}]]
+  set row ""
+  foreach candidate [$::block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    error "no row at [um $x] [um $y] for [$inst getName]"
+  }
+  if {![dict exists $::row_cells $y]} {
+    dict set ::row_cells $y {}
+  }
+  set step [dbu $::site_width]
+  for {set tries 0} {$tries < 100} {incr tries} {
+    set free 1
+    foreach other [dict get $::row_cells $y] {
+      lassign $other left right
+      if {$x < $right && $x + $width > $left} {
+        set free 0
+      }
+    }
+    if {$free} {
+      break
+    }
+    incr x $step
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::row_cells $y [list $x [expr {$x + $width}]]
+}
+
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+lassign [pin_center clk_core] x y
+place_beside {^u_core_clock_mux[./]u_cell$} [expr {$core_x0 + 4}] $y
+lassign [pin_center clk_obs] x y
+place_beside {^u_obs_clock_mux[./]u_cell$} $x [expr {$core_y0 + 4 * $row_height}]
+lassign [pin_center clk_ring] x y
+place_beside {^u_ring_clock_mux[./]u_cell$} $x [expr {$core_y1 - 5 * $row_height}]
+lassign [pin_center clk_scan] x y
+for {set stage 0} {$stage < 4} {incr stage} {
+  place_beside [format {^u_scan_delay[./]g_stage\[%d\][./]u_stage$} $stage] [expr {$x + 6 * $stage}] [expr {$core_y1 - 6 * $row_height}]
+}
+
 
 # power grid
 add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
