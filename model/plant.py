@@ -5,7 +5,7 @@ from engine import SEGMENTS, STATE_WORDS, BLOCK, trim_chips
 LSB = 1 << 16
 K_CURRENT = 1024
 K_DELAY = 1024
-DITHER = 16
+DITHER = 4
 P_GAIN = 0x7C00
 P_OFFSET = 832
 
