@@ -298,7 +298,7 @@ are ignored. Fields not listed read 0.
    * - 0x06
      - STEP_SHIFT
      - RW
-     - 12
+     - 0
      - [4:0] right shift of the gradient in the trim update
    * - 0x07
      - FIFO_START
