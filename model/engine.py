@@ -130,8 +130,6 @@ def passes(lanes):
 
 
 class Lane:
-    """one correlator lane, sample by sample, with the 30-bit accumulators"""
-
     def __init__(self):
         self.segment = None
         self.current = 0
@@ -176,7 +174,6 @@ def gradients_by_lane(words, chip_phase, lanes):
 
 
 def gradients(words, chip_phase):
-    """the same sums as gradients_by_lane, for all segments at once"""
     prior, msb, r = unpack_words(words)
     m = magnitude(r)
     segment = np.arange(SEGMENTS)
@@ -217,8 +214,6 @@ def trim_word(k, state):
 
 
 class Engine:
-    """block-level state of one engine: trim state, gradient halves and status"""
-
     def __init__(self, lanes=16):
         self.lanes = lanes
         self.state = np.zeros(STATE_WORDS, dtype=np.int64)

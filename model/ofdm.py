@@ -1,11 +1,5 @@
-"""OFDM traffic for the DAC.
-
-The transmitter follows the master's thesis "VHDL Kullanarak OFDM
-Gerçeklenmesi" (OFDM implementation using VHDL), sections 4.3 and 5.2 to 5.3:
-Gray-coded 16-QAM, a 64-point IFFT without the 1/N factor and a cyclic prefix.
-Everything after the symbol draw is integer arithmetic, so a run repeats
-exactly on any machine.
-"""
+# transmitter of the master's thesis "VHDL Kullanarak OFDM Gerçeklenmesi"
+# (OFDM implementation using VHDL), sections 4.3 and 5.2 to 5.3
 
 import numpy as np
 

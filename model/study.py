@@ -55,7 +55,7 @@ def correlate(words, chip_phase, signs, centre=0):
 
 
 def signed_correlate(words, chip_phase):
-    """the estimator before the magnitude was introduced, for comparison"""
+    """signed residual instead of its magnitude, for comparison"""
     prior, msb, r = engine.unpack_words(words)
     segment = np.arange(engine.SEGMENTS)
     on = msb[:, None] > segment[None, :]
