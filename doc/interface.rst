@@ -174,10 +174,12 @@ Dither port
 ``dither_chip[k]`` for *k* = 0 to 62 is the chip of current trim *k*, and
 ``dither_chip[63 + j]`` for *j* = 0 to 62 the chip of delay trim 64 + *j*. A 1
 means +1 (the front end adds its dither step to that trim) and a 0 means -1.
-In cycle *c* after the core reset's release the bus shows the chips of
-*n* = (counter[8:2]) for the counter value one cycle earlier, so the bus is
-all ones (chip 0 of every code) for the four cycles after the counter wraps.
-During a core reset the bus is all zero.
+The chip is the Walsh chip times the period's sign, as the specification's
+dither section defines them. The bus is registered: in the cycle after the
+dither counter reads *c* it shows chip *n* = *c*[8:2] of the period that *c*
+belongs to. At chip 0 every Walsh chip is +1, so the bus then shows the
+inverted sign vector of the period. During a core reset, and in the cycle
+after its release, the bus is all zero.
 
 Trim port
 ---------

@@ -99,22 +99,53 @@ Dither
 
 The dither counter is a 9-bit cycle counter that runs freely from the release
 of the core reset. Chip *n* = counter[8:2], so a chip lasts four cycles and the
-code period is 512 cycles. Trim *k* (0 to 62 for the current trims of
-segments 0 to 62, 64 to 126 for the delay trims of segments 0 to 62) uses the
-Walsh-Hadamard code of index *k* + 1, whose chip *n* is +1 when the parity of
-(*k* + 1) AND *n* is even and -1 when it is odd. Codes 0 and 64 are unused.
-The codes are orthogonal over one period, and none is constant.
+code period is 512 cycles. Period 0 is the one that starts with the release.
+Trim *k* (0 to 62 for the current trims of segments 0 to 62, 64 to 126 for the
+delay trims of segments 0 to 62) uses the Walsh-Hadamard code of index
+*k* + 1, whose chip *n* is +1 when the parity of (*k* + 1) AND *n* is even and
+-1 when it is odd. Codes 0 and 64 are unused. The codes are orthogonal over
+one period, and none is constant.
+
+Each code is multiplied by a sign that holds for one period and changes
+pseudo-randomly from period to period. The signs come from the sequence
+*x*\ :sub:`i` = *x*\ :sub:`i-28` XOR *x*\ :sub:`i-31` (the polynomial
+*x*\ :sup:`31` + *x*\ :sup:`28` + 1), whose first 31 terms *x*\ :sub:`0`
+to *x*\ :sub:`30` are bits 0 to 30 of the seed 0x5A5A5A5A. Let
+*b*\ :sub:`m` = *x*\ :sub:`31+m`. The generator makes one new term per chip,
+in the last cycle of the chip, starting in period 0, so period *P* - 1 makes
+*b*\ :sub:`128(P-1)` to *b*\ :sub:`128P-1`. The sign vector of period *P* is
+*S*\ (0) = 0 and *S*\ (*P*)[*k*] = *b*\ :sub:`128(P-1)+k` for *P* of 1 and
+above; a 1 inverts code *k* for the whole period.
+
+The scrambling is needed because the plain codes of segments that are on
+together add coherently (codes 1 to 31 sum to +31 at every 32nd chip), and the
+magnitude of the residual turns that sum into a bias of several LSB that no
+dither amplitude removes. With a random sign per code and period every such
+product averages to zero over the blocks. The reference model's study
+(Reference model, closed-loop study) gives the figures.
 
 Chip alignment
 --------------
 
 The dither reaches an observed sample after the loop latency of the front
 end, the DAC, the ADC and the FIFO. A programmable chip phase *p* (0 to 1023
-instants) is added to the sample index before the lanes form the chip:
-*n* = ((*t* + *p*) mod 1024) / 8 for sample *t* of a block. The window stays
-one full period, so orthogonality holds at any phase. The chip phase is
-independent of the reference delay, because the front end's dither and
-reference latencies differ.
+instants) is added to the sample index before the lanes form the chip. For
+sample *t* of a block whose capture window started at the boundary of period
+*P*, the lanes use
+
+.. code-block:: text
+
+   u      = t + p                                  0 to 2046
+   chip   = Walsh chip (u mod 1024) / 8 of code k + 1
+   sign   = -1 if S(P - 1)[k] else +1, when u < 1024
+            -1 if S(P)[k] else +1, when u >= 1024
+
+so a loop latency of *L* instants (1 to 1024) is matched by
+*p* = (1024 - *L*) mod 1024. The window stays one full period, so
+orthogonality holds at any phase. The chip phase is independent of the
+reference delay, because the front end's dither and reference latencies
+differ. The sequencer stores *S*\ (*P* - 1) and *S*\ (*P*) with the bank at
+the start of its capture window.
 
 Reference delay
 ---------------
@@ -169,8 +200,8 @@ for all lanes, and
 
    on    = (msb > s)
    trans = (msb > s) != (prior > s)
-   acc_current += on    ? chip(k = s,      t) * m : 0
-   acc_delay   += trans ? chip(k = 64 + s, t) * m : 0
+   acc_current += on    ? chip(k = s,      t) * sign(k = s,      t) * m : 0
+   acc_delay   += trans ? chip(k = 64 + s, t) * sign(k = 64 + s, t) * m : 0
 
 The dither moves the DAC output by a small amount *d* x chip whenever the trim
 acts (the segment is on, or toggles). The magnitude of the residual then
@@ -180,10 +211,6 @@ mean absolute residual with respect to the trim, which is zero at the optimum
 and changes sign with the error. A plain signed residual would instead
 measure *d* itself, a bias that drives every trim into saturation. The delay
 terms carry no transition direction, since the magnitude already carries it.
-Terms of order *d* that come from products of two codes are small once the
-residual exceeds the summed dither, which the ADC's quantization and the
-signal's own errors ensure; the reference model measures the remaining bias.
-
 Each accumulator is 30-bit signed. A block sums 1,024 terms of at most
 2^19 - 1, so it cannot overflow.
 
