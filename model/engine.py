@@ -62,14 +62,108 @@ def chip_number(t, chip_phase):
     return ((np.asarray(t, dtype=np.int64) + chip_phase) % BLOCK) >> 3
 
 
-def dither_bus(counter):
-    """dither_chip bits for a dither counter value (the bus shows it a cycle later)"""
-    n = (counter & 511) >> 2
+# code signs
+
+SIGN_SEED = 0x5A5A5A5A
+PERIOD_CYCLES = 512
+CHIP_CYCLES = 4
+
+_terms = np.zeros(0, dtype=np.int64)
+
+
+def sign_terms(count):
+    """b_0 .. b_(count-1) of x_i = x_(i-28) xor x_(i-31), x_0 .. x_30 from the seed"""
+    global _terms
+    if len(_terms) < count:
+        size = 31 + max(count, 2 * len(_terms))
+        x = np.zeros(size, dtype=np.int64)
+        x[:31] = [(SIGN_SEED >> i) & 1 for i in range(31)]
+
+        # 28 terms at a time, each from terms at least 28 back
+        for i in range(31, size, 28):
+            end = min(i + 28, size)
+            x[i:end] = x[i - 28:end - 28] ^ x[i - 31:end - 31]
+        _terms = x[31:]
+    return _terms[:count]
+
+
+def sign_vector(period):
+    """S(P), bit k inverts the code of trim k for the whole period"""
+    if period < 0:
+        raise ValueError(f"no period {period} before the release of the core reset")
+    vector = np.zeros(STATE_WORDS, dtype=np.int64)
+    if period > 0:
+        vector[:] = sign_terms(CODE_CHIPS * period)[CODE_CHIPS * (period - 1):]
+    return vector
+
+
+def window_signs(period):
+    """S(P - 1) and S(P) for a capture window that starts at the boundary of period P"""
+    if period < 1:
+        raise ValueError("a capture window starts at period 1 at the earliest")
+    return sign_vector(period - 1), sign_vector(period)
+
+
+def dither_chips(instants):
+    """chip times sign of every trim for dither counter instants counted from the release"""
+    instants = np.asarray(instants, dtype=np.int64)
+    if (instants < 0).any():
+        raise ValueError("dither instant before the release of the core reset")
+    periods = instants // BLOCK
+    first = int(periods.min())
+    table = np.array([sign_vector(p) for p in range(first, int(periods.max()) + 1)])
+    return CHIPS[(instants % BLOCK) >> 3] * (1 - 2 * table[periods - first])
+
+
+def bus_bits(n, signs):
     bits = 0
     for position, k in enumerate(TRIMS):
-        if WALSH[k + 1][n] > 0:
+        if (WALSH[k + 1][n] > 0) != bool(signs[k]):
             bits |= 1 << position
     return bits
+
+
+def dither_bus(cycle):
+    """dither_chip in clk_core cycle `cycle` after the release, cycle 0 reading counter 0"""
+    if cycle < 1:
+        return 0
+    count = cycle - 1
+    n = (count % PERIOD_CYCLES) // CHIP_CYCLES
+    return bus_bits(n, sign_vector(count // PERIOD_CYCLES))
+
+
+class Dither:
+    """cal_dither cycle by cycle from the release; `bus` is the value in the current cycle"""
+
+    def __init__(self):
+        self.counter = 0
+        self.register = SIGN_SEED & 0x7FFFFFFF
+        self.collected = 0
+        self.signs = np.zeros(STATE_WORDS, dtype=np.int64)
+        self.bus = 0
+
+    def clock(self):
+        n = self.counter // CHIP_CYCLES
+        self.bus = bus_bits(n, self.signs)
+
+        # register bit j holds x_(i-31+j) for the next term x_i
+        if self.counter % CHIP_CYCLES == CHIP_CYCLES - 1:
+            term = (self.register ^ (self.register >> 3)) & 1
+            self.register = (self.register >> 1) | (term << 30)
+            self.collected |= term << n
+        if self.counter == PERIOD_CYCLES - 1:
+            self.signs = np.array([(self.collected >> k) & 1 for k in range(STATE_WORDS)],
+                                  dtype=np.int64)
+            self.collected = 0
+        self.counter = (self.counter + 1) % PERIOD_CYCLES
+
+
+def window_chips(chip_phase, signs):
+    """chip times sign of every trim for window samples 0 .. 1023"""
+    before, after = (np.asarray(vector, dtype=np.int64) for vector in signs)
+    u = np.arange(BLOCK, dtype=np.int64) + chip_phase
+    sign = np.where((u < BLOCK)[:, None], 1 - 2 * before[None, :], 1 - 2 * after[None, :])
+    return CHIPS[(u % BLOCK) >> 3] * sign
 
 
 # capture
@@ -153,33 +247,38 @@ class Lane:
             raise OverflowError("lane accumulator left 30 bits")
 
 
-def gradients_by_lane(words, chip_phase, lanes):
+def gradients_by_lane(words, chip_phase, signs, lanes):
     """gradient of every trim from one replayed block, pass by pass and lane by lane"""
     prior, msb, r = unpack_words(words)
     m = magnitude(r)
+    before, after = signs
     result = np.zeros(STATE_WORDS, dtype=np.int64)
     for held in passes(lanes):
         units = [Lane() for _ in range(lanes)]
         for lane, s in held:
             units[lane].start(s)
         for t in range(BLOCK):
-            n = int(chip_number(t, chip_phase))
+            u = t + chip_phase
+            n = (u % BLOCK) >> 3
+            vector = before if u < BLOCK else after
             for lane, s in held:
+                current = WALSH[s + 1][n] * (-1 if vector[s] else 1)
+                delay = WALSH[s + 65][n] * (-1 if vector[64 + s] else 1)
                 units[lane].accumulate(int(msb[t]), int(prior[t]), int(m[t]),
-                                       int(WALSH[s + 1][n]), int(WALSH[s + 65][n]))
+                                       int(current), int(delay))
         for lane, s in held:
             result[s] = units[lane].current
             result[64 + s] = units[lane].delay
     return result
 
 
-def gradients(words, chip_phase):
+def gradients(words, chip_phase, signs):
     prior, msb, r = unpack_words(words)
     m = magnitude(r)
     segment = np.arange(SEGMENTS)
     on = msb[:, None] > segment[None, :]
     trans = on != (prior[:, None] > segment[None, :])
-    chips = trim_chips(chip_number(np.arange(len(words)), chip_phase))
+    chips = window_chips(chip_phase, signs)
     current = (np.where(on, chips[:, :SEGMENTS], 0) * m[:, None]).sum(axis=0)
     delay = (np.where(trans, chips[:, 64:64 + SEGMENTS], 0) * m[:, None]).sum(axis=0)
     result = np.zeros(STATE_WORDS, dtype=np.int64)
@@ -222,14 +321,15 @@ class Engine:
         self.block_count = 0
         self.residual_sum = 0
 
-    def block(self, words, chip_phase, step_shift=RESET_STEP_SHIFT,
+    def block(self, words, chip_phase, signs, step_shift=RESET_STEP_SHIFT,
               update_enable=True, by_lane=False):
-        """replay one captured window; returns the trim words sent, in port order"""
+        """replay one captured window with its signs (S(P - 1), S(P)) stored at
+        capture; returns the trim words sent, in port order"""
         self.residual_sum = residual_sum(words)
         if by_lane:
-            sums = gradients_by_lane(words, chip_phase, self.lanes)
+            sums = gradients_by_lane(words, chip_phase, signs, self.lanes)
         else:
-            sums = gradients(words, chip_phase)
+            sums = gradients(words, chip_phase, signs)
         base = self.half * STATE_WORDS
         for k in TRIMS:
             self.gradient_memory[base + k] = sums[k]

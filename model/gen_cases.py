@@ -20,9 +20,15 @@ LOOP_SYMBOLS = 256
 ERROR_SEED = 7
 BLOCK_SEED = 12
 
+SIGN_PERIODS = 1024
+BUS_CYCLES = 2048
+
+# windows away from the release, so neither sign vector is the zero of S(0)
 SETTINGS = {
-    "ofdm": {"gain": plant.P_GAIN, "offset": plant.P_OFFSET, "chip_phase": 437, "step_shift": 0},
-    "random": {"gain": 0xFFFF, "offset": -20000, "chip_phase": 1001, "step_shift": 3},
+    "ofdm": {"gain": plant.P_GAIN, "offset": plant.P_OFFSET, "chip_phase": 437, "step_shift": 0,
+             "period": 6},
+    "random": {"gain": 0xFFFF, "offset": -20000, "chip_phase": 1001, "step_shift": 3,
+               "period": 777},
 }
 
 
@@ -49,8 +55,11 @@ def ofdm_block(sample, prior, errors, rng):
     settings = SETTINGS["ofdm"]
     trims = rng.randint(-60, 61, engine.STATE_WORDS)
     state = (trims << 13) | rng.randint(0, 1 << 13, engine.STATE_WORDS)
-    n = engine.chip_number(np.arange(engine.BLOCK), settings["chip_phase"])
-    chips = engine.trim_chips(n)
+
+    # dither through a loop latency that the chip phase matches
+    latency = engine.BLOCK - settings["chip_phase"]
+    first = settings["period"] * engine.BLOCK
+    chips = plant.instant_chips(np.arange(first, first + engine.BLOCK), latency)
     adc = plant.Plant(errors).adc(sample, prior, engine.trim_value(state), chips)
     return sample, prior, adc, state
 
@@ -72,14 +81,16 @@ def block_case(folder, name, sample, prior, adc, state):
     settings = SETTINGS[name]
     words = engine.capture_words(adc, sample, prior, settings["gain"], settings["offset"])
     pairs = (np.asarray(adc, dtype=np.int64) & 0xFFF) << 20 | ofdm.reference_words(sample, prior)
+    signs = engine.window_signs(settings["period"])
     sent = {}
     for lanes in (16, 21):
         unit = engine.Engine(lanes)
         unit.state[:] = state
         unit.state[[63, 127]] = 0
-        sent[lanes] = unit.block(words, settings["chip_phase"], settings["step_shift"], by_lane=True)
+        sent[lanes] = unit.block(words, settings["chip_phase"], signs, settings["step_shift"],
+                                 by_lane=True)
         gradient = unit.gradient_memory[:engine.STATE_WORDS]
-        fast = engine.gradients(words, settings["chip_phase"])
+        fast = engine.gradients(words, settings["chip_phase"], signs)
         if not (fast == gradient).all():
             raise RuntimeError(f"lane model and fast model differ in case {name}")
     initial = np.array(state)
@@ -93,7 +104,13 @@ def block_case(folder, name, sample, prior, adc, state):
         raise RuntimeError("trim order depends on LANES")
     write(folder, f"block_{name}_trims.hex", sent[16], 26)
     write(folder, f"block_{name}_sum.hex", [unit.residual_sum], 32)
+    write(folder, f"block_{name}_window.hex", [settings["period"]], 32)
+    write(folder, f"block_{name}_signs.hex", [vector_word(vector) for vector in signs], 128)
     return words
+
+
+def vector_word(vector):
+    return sum(int(bit) << k for k, bit in enumerate(vector))
 
 
 def generate(folder):
@@ -106,6 +123,9 @@ def generate(folder):
     write(folder, "ofdm_ref.hex", pack_cycles(reference[0::2], reference[1::2], 20), 40)
     write(folder, "obs_static.hex", pack_cycles(adc[0::2], adc[1::2], 12), 24)
     write(folder, "plant_errors.hex", errors, 32)
+    write(folder, "dither_signs.hex",
+          [vector_word(engine.sign_vector(p)) for p in range(SIGN_PERIODS)], 128)
+    write(folder, "dither_bus.hex", [engine.dither_bus(c) for c in range(BUS_CYCLES)], 126)
 
     rng = np.random.RandomState(BLOCK_SEED)
     window = slice(engine.BLOCK, 2 * engine.BLOCK)

@@ -1,6 +1,6 @@
 import numpy as np
 
-from engine import SEGMENTS, STATE_WORDS, BLOCK, trim_chips
+from engine import SEGMENTS, STATE_WORDS, BLOCK, trim_chips, dither_chips
 
 LSB = 1 << 16
 K_CURRENT = 1024
@@ -70,7 +70,10 @@ class Plant:
                         np.zeros((count, STATE_WORDS), dtype=np.int64))
 
 
-def instant_chips(instants, latency):
-    """chips that reach observed instant i, the dither applied latency instants earlier"""
-    n = ((np.asarray(instants, dtype=np.int64) - latency) % BLOCK) >> 3
-    return trim_chips(n)
+def instant_chips(instants, latency, scramble=True):
+    """chips that reach observed instant i, the dither counter at instant i - latency;
+    instants count from the release of the core reset"""
+    source = np.asarray(instants, dtype=np.int64) - latency
+    if scramble:
+        return dither_chips(source)
+    return trim_chips((source % BLOCK) >> 3)

@@ -75,10 +75,80 @@ def hand_block():
 
 def check_gradients(gradients):
     words, expected = hand_block()
-    got = gradients(words, 0)
-    if not (np.asarray(got) == expected).all():
-        bad = np.flatnonzero(np.asarray(got) != expected)
-        raise AssertionError(f"gradients differ at trims {bad.tolist()}")
+    zero = np.zeros(engine.STATE_WORDS, dtype=np.int64)
+    got = np.asarray(gradients(words, 0, (zero, zero)))
+    if not (got == expected).all():
+        raise AssertionError(f"gradients differ at trims {np.flatnonzero(got != expected).tolist()}")
+
+    # at phase 0 every sample takes S(P - 1)
+    before = zero.copy()
+    before[[0, 67]] = 1
+    after = 1 - zero
+    expected[[0, 67]] *= -1
+    got = np.asarray(gradients(words, 0, (before, after)))
+    if not (got == expected).all():
+        raise AssertionError(f"signed gradients differ at trims {np.flatnonzero(got != expected).tolist()}")
+
+
+def serial_terms(count):
+    x = [(engine.SIGN_SEED >> i) & 1 for i in range(31)]
+    while len(x) < 31 + count:
+        x.append(x[-28] ^ x[-31])
+    return x[31:]
+
+
+def check_signs(sign_vector):
+    if np.asarray(sign_vector(0)).any():
+        raise AssertionError("S(0) must be 0")
+
+    # b_0 .. b_7 = x_3^x_0 .. x_10^x_7 of 0x5A5A5A5A, and b_28 = b_0 ^ x_28
+    first = np.asarray(sign_vector(1))
+    if first[:8].tolist() != [1, 0, 0, 0, 1, 0, 0, 0] or first[28] != 0:
+        raise AssertionError(f"S(1) starts {first[:8].tolist()}, b_28 {first[28]}")
+    terms = serial_terms(128 * 40)
+    for period in (1, 2, 3, 39):
+        vector = np.asarray(sign_vector(period))
+        if vector.tolist() != terms[128 * (period - 1):128 * period]:
+            raise AssertionError(f"S({period}) is not b_{128 * (period - 1)} onwards")
+
+
+def check_window(window_chips):
+    period = 3
+    signs = engine.window_signs(period)
+    for phase in (0, 1, 437, 947, 1023):
+        latency = engine.BLOCK - phase
+        first = period * engine.BLOCK - latency
+        dither = engine.dither_chips(np.arange(first, first + engine.BLOCK))
+        if not (np.asarray(window_chips(phase, signs)) == dither).all():
+            raise AssertionError(f"lanes miss the dither of latency {latency} at phase {phase}")
+
+
+def reference_bus(cycle):
+    if cycle == 0:
+        return 0
+    count = cycle - 1
+    signs = engine.sign_vector(count // 512)
+    n = count % 512 // 4
+    bits = 0
+    for position, k in enumerate(engine.TRIMS):
+        if (engine.walsh_chip(k + 1, n) == 1) != bool(signs[k]):
+            bits |= 1 << position
+    return bits
+
+
+def check_dither_bus(bus):
+    ones = (1 << 126) - 1
+    if bus(0) != 0 or bus(1) != ones or bus(4) != ones:
+        raise AssertionError("the bus is 0 in the release cycle, then chip 0 of period 0")
+    chip1 = bus(5)
+    if chip1 & 1 or not chip1 & 2 or chip1 >> 63 & 1 or not chip1 >> 64 & 1:
+        raise AssertionError("chip 1 of codes 1, 2, 65 and 66")
+    inverted = [1 - engine.sign_vector(1)[k] for k in engine.TRIMS]
+    if [bus(513) >> position & 1 for position in range(126)] != inverted:
+        raise AssertionError("chip 0 of period 1 must show S(1) inverted")
+    for cycle in range(1600):
+        if bus(cycle) != reference_bus(cycle):
+            raise AssertionError(f"bus differs in cycle {cycle}")
 
 
 def check_integrator(integrate):
@@ -118,12 +188,29 @@ def test_walsh():
     check_walsh(engine.WALSH)
 
 
+def register_bus(cycles):
+    unit = engine.Dither()
+    values = []
+    for _ in range(cycles):
+        values.append(unit.bus)
+        unit.clock()
+    return values
+
+
+def test_signs():
+    check_signs(engine.sign_vector)
+    if [v.tolist() for v in engine.window_signs(5)] != [engine.sign_vector(4).tolist(),
+                                                       engine.sign_vector(5).tolist()]:
+        raise AssertionError("a window of period P takes S(P - 1) and S(P)")
+
+
+def test_window():
+    check_window(engine.window_chips)
+
+
 def test_dither_bus():
-    if engine.dither_bus(0) != (1 << 126) - 1 or engine.dither_bus(512 + 3) != (1 << 126) - 1:
-        raise AssertionError("chip 0 of every code is +1")
-    bus = engine.dither_bus(4)
-    if bus & 1 or not bus & 2 or bus >> 63 & 1 or not bus >> 64 & 1:
-        raise AssertionError("chip 1 of codes 1, 2, 65 and 66")
+    check_dither_bus(engine.dither_bus)
+    check_dither_bus(register_bus(1600).__getitem__)
 
 
 def test_residual():
@@ -133,7 +220,7 @@ def test_residual():
 def test_gradients():
     check_gradients(engine.gradients)
     for lanes in (16, 21):
-        check_gradients(lambda words, phase: engine.gradients_by_lane(words, phase, lanes))
+        check_gradients(lambda words, phase, signs: engine.gradients_by_lane(words, phase, signs, lanes))
 
 
 def test_integrator():
@@ -144,7 +231,7 @@ def test_trim_port():
     unit = engine.Engine(16)
     unit.state[:] = -1
     words, _ = hand_block()
-    sent = unit.block(words, 0, step_shift=31)
+    sent = unit.block(words, 0, engine.window_signs(1), step_shift=31)
     if len(sent) != 126:
         raise AssertionError("an update must send 126 trims")
     if [word >> 19 for word in sent[:4]] != [0, 64, 1, 65] or sent[-1] >> 19 != 126:
@@ -184,13 +271,28 @@ def test_checks_catch_bad_input():
     def unsaturated(adc, sample, gain, offset):
         return (np.int64(adc) << 8) - ((np.int64(sample) - 8192) * gain >> 9) - offset
 
-    def signed_lanes(words, phase):
+    def signed_lanes(words, phase, signs):
         saved = engine.magnitude
         engine.magnitude = lambda r: np.asarray(r, dtype=np.int64)
         try:
-            return engine.gradients(words, phase)
+            return engine.gradients(words, phase, signs)
         finally:
             engine.magnitude = saved
+
+    def unsigned_lanes(words, phase, signs):
+        return engine.gradients(words, phase, (signs[0] * 0, signs[1] * 0))
+
+    def study_indexing(period):
+        return engine.sign_vector(period + 2)
+
+    def late_period(period):
+        return engine.sign_vector(period + 1) if period else engine.sign_vector(0)
+
+    def one_period(phase, signs):
+        return engine.window_chips(phase, (signs[1], signs[1]))
+
+    def unregistered(cycle):
+        return engine.dither_bus(cycle + 1)
 
     def wrapping(state, gradient, shift):
         total = int(state) - (int(gradient) >> shift)
@@ -205,6 +307,11 @@ def test_checks_catch_bad_input():
         (check_walsh, walsh),
         (check_residual, unsaturated),
         (check_gradients, signed_lanes),
+        (check_gradients, unsigned_lanes),
+        (check_signs, study_indexing),
+        (check_signs, late_period),
+        (check_window, one_period),
+        (check_dither_bus, unregistered),
         (check_integrator, wrapping),
         (check_cases, folder),
     ]
