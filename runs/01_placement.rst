@@ -47,8 +47,9 @@ short row is left beside them.
 The plan's south channel is not a strip under the south row: the macros are
 flush with the core's edges, so the write ports of both rows face the die edge
 and are reached through the 60 um channels, the channel between the groups and
-the margins of about 40 um between the core and the north and south die edges. The obs, ring and scan pins stand at
-the two ends of the channel between the groups.
+the margins of about 40 um between the core and the north and south die edges.
+The obs, ring and scan pins stand at the two ends of the channel between the
+groups, and the root clock muxes beside their pins.
 
 Placement and scan
 ------------------
