@@ -59,8 +59,8 @@ $(FLOW)/02_scan_swap.odb: $(FLOW)/02_scan_swap.md5 $(FLOW)/01_floorplan.odb
 
 # a constraint that matches nothing is only a warning of the timer
 $(FLOW)/02_scan_swap.def: $(FLOW)/02_scan_swap.odb
-$(FLOW)/03_global_place.def: $(FLOW)/03_global_place.odb
-$(FLOW)/04_detail_place.def: $(FLOW)/04_detail_place.odb
+$(FLOW)/03_global_place.def $(FLOW)/03_global_place.v: $(FLOW)/03_global_place.odb
+$(FLOW)/04_detail_place.def $(FLOW)/04_detail_place.v: $(FLOW)/04_detail_place.odb
 
 $(FLOW)/03_global_place.odb: $(FLOW)/03_global_place.md5 $(FLOW)/02_scan_swap.odb
 	$(FLOW_ENV) $(PNR) -log $(FLOW)/03_global_place.log flow/03_global_place.tcl

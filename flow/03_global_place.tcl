@@ -278,3 +278,4 @@ report_tns
 
 write_db $flow_dir/03_global_place.odb
 write_def $flow_dir/03_global_place.def
+write_verilog $flow_dir/03_global_place.v

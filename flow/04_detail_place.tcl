@@ -49,3 +49,4 @@ report_design_area
 
 write_db $flow_dir/04_detail_place.odb
 write_def $flow_dir/04_detail_place.def
+write_verilog $flow_dir/04_detail_place.v
