@@ -175,11 +175,14 @@ Dither port
 ``dither_chip[63 + j]`` for *j* = 0 to 62 the chip of delay trim 64 + *j*. A 1
 means +1 (the front end adds its dither step to that trim) and a 0 means -1.
 The chip is the Walsh chip times the period's sign, as the specification's
-dither section defines them. The bus is registered: in the cycle after the
-dither counter reads *c* it shows chip *n* = *c*[8:2] of the period that *c*
-belongs to. At chip 0 every Walsh chip is +1, so the bus then shows the
-inverted sign vector of the period. During a core reset, and in the cycle
-after its release, the bus is all zero.
+dither section defines them. Cycle 0 is the first cycle in which the dither
+counter reads 0 after the core reset's release, and the counter reads
+*c* mod 512 in cycle *c*. The bus is registered: in cycle *c* + 1 it shows
+chip (*c* mod 512) / 4 of period *c* / 512. At chip 0 every Walsh chip is +1,
+so the bus then shows the inverted sign vector of the period. During a core
+reset, and in cycle 0, the bus is all zero, which the front end must treat as
+a chip of -1 on every trim; it should apply no dither until the engine is out
+of reset.
 
 Trim port
 ---------

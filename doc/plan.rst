@@ -115,7 +115,7 @@ to *x*\ :sub:`30` are bits 0 to 30 of the seed 0x5A5A5A5A. Let
 in the last cycle of the chip, starting in period 0, so period *P* - 1 makes
 *b*\ :sub:`128(P-1)` to *b*\ :sub:`128P-1`. The sign vector of period *P* is
 *S*\ (0) = 0 and *S*\ (*P*)[*k*] = *b*\ :sub:`128(P-1)+k` for *P* of 1 and
-above; a 1 inverts code *k* for the whole period.
+above; a 1 inverts the code of trim *k* for the whole period.
 
 The scrambling is needed because the plain codes of segments that are on
 together add coherently (codes 1 to 31 sum to +31 at every 32nd chip), and the
@@ -140,8 +140,12 @@ sample *t* of a block whose capture window started at the boundary of period
    sign   = -1 if S(P - 1)[k] else +1, when u < 1024
             -1 if S(P)[k] else +1, when u >= 1024
 
-so a loop latency of *L* instants (1 to 1024) is matched by
-*p* = (1024 - *L*) mod 1024. The window stays one full period, so
+so a loop latency of *L* instants (1 to 1024), counted from the dither
+counter and so including the register in front of ``dither_chip``, is
+matched by *p* = (1024 - *L*) mod 1024. A latency measured at the
+``dither_chip`` pins needs two more instants. The first capture window
+starts at period 1 at the earliest, because the trim-state initialization
+outlasts period 0, so *S*\ (*P* - 1) is always defined. The window stays one full period, so
 orthogonality holds at any phase. The chip phase is independent of the
 reference delay, because the front end's dither and reference latencies
 differ. The sequencer stores *S*\ (*P* - 1) and *S*\ (*P*) with the bank at

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# landing checks: function group, flow to global placement, equivalence,
+# early sign-off and the floorplan check
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED, last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+verdict() {
+    local log=$1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+function_group() {
+    signoff run signoff/scheldt_cal.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+}
+
+early() {
+    signoff run signoff/scheldt_cal.toml --early build/flow/03_global_place.def --out build/signoff/ci-early -j 8
+}
+
+step model python3 model/test_model.py
+step function function_group
+step flow make flow-ci
+step floorplan_bad_input make check-bad-input PLACED_DEF=build/flow/03_global_place.def
+step equivalence make equiv EQUIV_NETLIST=build/flow/03_global_place.v EQUIV_DIR=build/equiv_placed
+step early early
+
+for name in function early; do
+    if [ -f "build/ci/$name.log" ] && ! verdict "build/ci/$name.log"; then
+        echo "$name: no passing verdict line"
+    fi
+done
+
+echo "ci: ${failures[*]:-none failed}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
