@@ -15,21 +15,21 @@ module cal_obs_fifo (
   output logic        underflow_event
 );
 
-  logic [24:0] memory_q [8];
-  logic [3:0]  read_gray_q;
+  logic [24:0] memory_q [16];
+  logic [4:0]  read_gray_q;
   logic        overflow_ack_q;
 
   // write side
-  logic [3:0] write_pointer_q;
-  logic [3:0] write_gray_q;
-  logic [3:0] read_gray_synced;
-  logic [3:0] read_gray_seen_q;
-  logic [3:0] read_pointer_seen;
+  logic [4:0] write_pointer_q;
+  logic [4:0] write_gray_q;
+  logic [4:0] read_gray_synced;
+  logic [4:0] read_gray_seen_q;
+  logic [4:0] read_pointer_seen;
   logic       full;
   logic       overflow_flag_q;
   logic       overflow_ack_synced;
 
-  cal_sync #(.WIDTH(4)) u_read_pointer_sync (
+  cal_sync #(.WIDTH(5)) u_read_pointer_sync (
     .clock    (write_clock),
     .data_in  (read_gray_q),
     .data_out (read_gray_synced)
@@ -41,9 +41,9 @@ module cal_obs_fifo (
     .data_out (overflow_ack_synced)
   );
 
-  assign read_pointer_seen = read_gray_seen_q ^ (read_gray_seen_q >> 1) ^ (read_gray_seen_q >> 2) ^ (read_gray_seen_q >> 3);
+  assign read_pointer_seen = read_gray_seen_q ^ (read_gray_seen_q >> 1) ^ (read_gray_seen_q >> 2) ^ (read_gray_seen_q >> 3) ^ (read_gray_seen_q >> 4);
 
-  assign full = (write_pointer_q[3] != read_pointer_seen[3]) && (write_pointer_q[2:0] == read_pointer_seen[2:0]);
+  assign full = (write_pointer_q[4] != read_pointer_seen[4]) && (write_pointer_q[3:0] == read_pointer_seen[3:0]);
 
   // the extra register lets the clear of a foreign reset arrive no later than its pointer
   always_ff @(posedge write_clock or negedge write_reset_n) begin
@@ -58,15 +58,15 @@ module cal_obs_fifo (
     end else begin
       read_gray_seen_q <= read_gray_synced;
       if (!full) begin
-        write_pointer_q <= write_pointer_q + 4'd1;
-        write_gray_q <= (write_pointer_q + 4'd1) ^ ((write_pointer_q + 4'd1) >> 1);
+        write_pointer_q <= write_pointer_q + 5'd1;
+        write_gray_q <= (write_pointer_q + 5'd1) ^ ((write_pointer_q + 5'd1) >> 1);
       end
     end
   end
 
   always_ff @(posedge write_clock) begin
     if (!write_clear && !full) begin
-      memory_q[write_pointer_q[2:0]] <= {obs_valid, obs_data};
+      memory_q[write_pointer_q[3:0]] <= {obs_valid, obs_data};
     end
   end
 
@@ -82,11 +82,11 @@ module cal_obs_fifo (
   end
 
   // read side
-  logic [3:0]  read_pointer_q;
-  logic [3:0]  write_gray_synced;
-  logic [3:0]  write_gray_seen_q;
-  logic [3:0]  write_pointer_seen;
-  logic [3:0]  level;
+  logic [4:0]  read_pointer_q;
+  logic [4:0]  write_gray_synced;
+  logic [4:0]  write_gray_seen_q;
+  logic [4:0]  write_pointer_seen;
+  logic [4:0]  level;
   logic [2:0]  start_threshold;
   logic        primed_q;
   logic        word_valid_q;
@@ -95,7 +95,7 @@ module cal_obs_fifo (
   logic        underflow_q;
   logic        overflow_event_q;
 
-  cal_sync #(.WIDTH(4)) u_write_pointer_sync (
+  cal_sync #(.WIDTH(5)) u_write_pointer_sync (
     .clock    (read_clock),
     .data_in  (write_gray_q),
     .data_out (write_gray_synced)
@@ -107,7 +107,7 @@ module cal_obs_fifo (
     .data_out (overflow_flag_synced)
   );
 
-  assign write_pointer_seen = write_gray_seen_q ^ (write_gray_seen_q >> 1) ^ (write_gray_seen_q >> 2) ^ (write_gray_seen_q >> 3);
+  assign write_pointer_seen = write_gray_seen_q ^ (write_gray_seen_q >> 1) ^ (write_gray_seen_q >> 2) ^ (write_gray_seen_q >> 3) ^ (write_gray_seen_q >> 4);
 
   assign level = write_pointer_seen - read_pointer_q;
   assign start_threshold = (start_level == 3'd0) ? 3'd1 : start_level;
@@ -132,13 +132,13 @@ module cal_obs_fifo (
       underflow_q <= 1'b0;
       if (!primed_q) begin
         word_valid_q <= 1'b0;
-        if (level >= {1'b0, start_threshold}) begin
+        if (level >= {2'b00, start_threshold}) begin
           primed_q <= 1'b1;
         end
-      end else if (level != 4'd0) begin
+      end else if (level != 5'd0) begin
         word_valid_q <= 1'b1;
-        read_pointer_q <= read_pointer_q + 4'd1;
-        read_gray_q <= (read_pointer_q + 4'd1) ^ ((read_pointer_q + 4'd1) >> 1);
+        read_pointer_q <= read_pointer_q + 5'd1;
+        read_gray_q <= (read_pointer_q + 5'd1) ^ ((read_pointer_q + 5'd1) >> 1);
       end else begin
         word_valid_q <= 1'b0;
         underflow_q <= 1'b1;
@@ -148,8 +148,8 @@ module cal_obs_fifo (
 
   // words are qualified by the read pointer, so they carry no reset
   always_ff @(posedge read_clock) begin
-    if (primed_q && level != 4'd0) begin
-      word_q <= memory_q[read_pointer_q[2:0]];
+    if (primed_q && level != 5'd0) begin
+      word_q <= memory_q[read_pointer_q[3:0]];
     end else begin
       word_q <= '0;
     end

@@ -102,19 +102,28 @@ module cal_trim_update (
   logic ring_done_q;
   logic [31:0] ring_read_data_q;
 
+  // while trim_ready is held the update runs on and the access waits for its end
+  logic ring_pause_q;
+
   assign ring_serve = ring_request && !ring_busy_q && !ring_done_q && stage_valid_q == 5'd0 && !issue && !init_active;
-  assign ring_hold = ring_request && !ring_done_q;
+  assign ring_hold = ring_request && !ring_done_q && (ring_pause_q || ring_busy_q);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       ring_busy_q <= 1'b0;
       ring_phase_q <= '0;
       ring_done_q <= 1'b0;
+      ring_pause_q <= 1'b0;
       for (int i = 0; i < 3; i++) begin
         ring_read_q[i] <= 1'b0;
       end
     end else begin
       ring_done_q <= 1'b0;
+      if (ring_done_q) begin
+        ring_pause_q <= 1'b0;
+      end else if (ring_request && running_q && !trim_ready) begin
+        ring_pause_q <= 1'b1;
+      end
       ring_read_q[0] <= ring_serve && !ring_write;
       ring_read_q[1] <= ring_read_q[0];
       ring_read_q[2] <= ring_read_q[1];
@@ -203,7 +212,7 @@ module cal_trim_update (
     end
   end
 
-  // skid queue and port register
+  // skid queue and port register; trim_ready reaches neither the queue nor the reads
   logic [25:0] queue_q [QUEUE_DEPTH];
   logic [2:0]  queue_read_q;
   logic [2:0]  queue_write_q;
@@ -214,17 +223,15 @@ module cal_trim_update (
   logic [25:0] push_data;
   logic        output_free;
   logic        from_queue;
-  logic        bypass;
 
   assign push = stage_valid_q[3];
   assign push_data = {stage_index_q[3], saturated[31:13]};
   assign transfer = trim_valid_q && trim_ready;
   assign output_free = !trim_valid_q || trim_ready;
   assign from_queue = output_free && queue_count_q != 4'd0;
-  assign bypass = output_free && queue_count_q == 4'd0 && push;
 
   always_ff @(posedge datapath_clock) begin
-    if (push && !bypass) begin
+    if (push) begin
       queue_q[queue_write_q] <= push_data;
     end
   end
@@ -237,19 +244,16 @@ module cal_trim_update (
       trim_valid_q <= 1'b0;
       trim_data_q <= '0;
     end else begin
-      if (push && !bypass) begin
+      if (push) begin
         queue_write_q <= queue_write_q + 3'd1;
       end
       if (from_queue) begin
         queue_read_q <= queue_read_q + 3'd1;
       end
-      queue_count_q <= queue_count_q + {3'd0, push && !bypass} - {3'd0, from_queue};
+      queue_count_q <= queue_count_q + {3'd0, push} - {3'd0, from_queue};
       if (from_queue) begin
         trim_valid_q <= 1'b1;
         trim_data_q <= queue_q[queue_read_q];
-      end else if (bypass) begin
-        trim_valid_q <= 1'b1;
-        trim_data_q <= push_data;
       end else if (output_free) begin
         trim_valid_q <= 1'b0;
       end

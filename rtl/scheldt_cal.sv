@@ -197,9 +197,10 @@ module scheldt_cal #(
   logic [31:0] bank_b_write_even;
   logic [31:0] bank_b_write_odd;
 
+  // every gate is open during reset, so that gated registers take their reset in any simulator
   cal_clock_gate u_capture_clock_gate (
     .clock       (core_clock),
-    .enable      (capture_clock_enable),
+    .enable      (capture_clock_enable || !core_reset_n),
     .scan_enable (scan_en),
     .gated_clock (capture_clock)
   );
@@ -327,7 +328,7 @@ module scheldt_cal #(
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     cal_clock_gate u_lane_clock_gate (
       .clock       (core_clock),
-      .enable      (lane_clock_enable),
+      .enable      (lane_clock_enable || !core_reset_n),
       .scan_enable (scan_en),
       .gated_clock (lane_group_clock[g])
     );
@@ -404,7 +405,7 @@ module scheldt_cal #(
 
   cal_clock_gate u_update_clock_gate (
     .clock       (core_clock),
-    .enable      (update_clock_enable),
+    .enable      (update_clock_enable || !core_reset_n),
     .scan_enable (scan_en),
     .gated_clock (update_clock)
   );
@@ -501,7 +502,7 @@ module scheldt_cal #(
 
   cal_clock_gate u_config_clock_gate (
     .clock       (core_clock),
-    .enable      (config_write),
+    .enable      (config_write || !core_reset_n),
     .scan_enable (scan_en),
     .gated_clock (config_clock)
   );
