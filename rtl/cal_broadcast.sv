@@ -14,7 +14,7 @@ module cal_broadcast #(
   input  logic [31:0]             bank_b_even,
   input  logic [31:0]             bank_b_odd,
   output logic [GROUPS-1:0][61:0] group_sample,
-  output logic [GROUPS-1:0][21:0] group_control
+  output logic [GROUPS-1:0][23:0] group_control
 );
 
   // control waits two cycles for the read data
@@ -22,10 +22,10 @@ module cal_broadcast #(
   logic       first_q [2];
   logic       bank_q [2];
   logic [5:0] base_q [2];
-  logic [9:0] instant_q;
-  logic [6:0] chip_even_q;
-  logic [6:0] chip_odd_q;
-  logic [6:0] chip_odd_next;
+  logic [10:0] instant_q;
+  logic [7:0]  chip_odd_next;
+  logic [7:0]  chip_even_q;
+  logic [7:0]  chip_odd_q;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -47,12 +47,12 @@ module cal_broadcast #(
     end
   end
 
-  // chip index of both instants of the word
-  assign chip_odd_next = 7'((instant_q + 10'd1) >> 3);
+  // chip index of both instants, and whether the phase carried them into the next period
+  assign chip_odd_next = 8'((instant_q + 11'd1) >> 3);
 
   always_ff @(posedge clock) begin
-    instant_q <= {replay_word, 1'b0} + replay_phase;
-    chip_even_q <= instant_q[9:3];
+    instant_q <= {1'b0, replay_word, 1'b0} + {1'b0, replay_phase};
+    chip_even_q <= instant_q[10:3];
     chip_odd_q <= chip_odd_next;
   end
 
@@ -77,7 +77,7 @@ module cal_broadcast #(
 
   // one registered copy per lane group, kept apart in synthesis
   (* keep *) logic [61:0] group_sample_q [GROUPS];
-  (* keep *) logic [21:0] group_control_q [GROUPS];
+  (* keep *) logic [23:0] group_control_q [GROUPS];
 
   always_ff @(posedge clock) begin
     for (int g = 0; g < GROUPS; g++) begin

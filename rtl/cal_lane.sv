@@ -4,7 +4,8 @@ module cal_lane #(
   input  logic        clock,
   input  logic        reset_n,
   input  logic [61:0] sample,
-  input  logic [21:0] control,
+  input  logic [23:0] control,
+  input  logic [3:0]  signs,
   input  logic        drain_shift,
   input  logic [29:0] drain_in,
   output logic [29:0] drain_out
@@ -14,6 +15,7 @@ module cal_lane #(
   logic        first;
   logic [5:0]  base;
   logic [6:0]  chip_index [2];
+  logic        upper [2];
   logic [18:0] magnitude [2];
   logic [5:0]  code [2];
   logic [5:0]  prior_code [2];
@@ -22,7 +24,9 @@ module cal_lane #(
   assign first = control[1];
   assign base = control[7:2];
   assign chip_index[0] = control[14:8];
-  assign chip_index[1] = control[21:15];
+  assign upper[0] = control[15];
+  assign chip_index[1] = control[22:16];
+  assign upper[1] = control[23];
   assign magnitude[0] = sample[18:0];
   assign code[0] = sample[24:19];
   assign prior_code[0] = sample[30:25];
@@ -55,8 +59,8 @@ module cal_lane #(
     for (int i = 0; i < 2; i++) begin
       segment_on[i] = {1'b0, code[i]} > segment;
       transition[i] = segment_on[i] != ({1'b0, prior_code[i]} > segment);
-      current_plus[i] = ~^(current_code & chip_index[i]);
-      delay_plus[i] = ~^(delay_code & chip_index[i]);
+      current_plus[i] = ~^(current_code & chip_index[i]) ^ (upper[i] ? signs[1] : signs[0]);
+      delay_plus[i] = ~^(delay_code & chip_index[i]) ^ (upper[i] ? signs[3] : signs[2]);
       if (!active || !segment_on[i]) begin
         current_part[i] = '0;
       end else if (current_plus[i]) begin

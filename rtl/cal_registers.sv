@@ -67,7 +67,7 @@ module cal_registers (
       chip_phase_q <= '0;
       gain_q <= 16'h8000;
       offset_q <= '0;
-      step_shift_q <= 5'd12;
+      step_shift_q <= 5'd0;
       fifo_start_q <= 3'd4;
     end else if (register_write) begin
       case (command_address)

@@ -24,17 +24,14 @@ module cal_ring (
   logic [5:0]  bit_count_q;
   logic        frame_end_q;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      bit_count_q <= '0;
-      frame_end_q <= 1'b0;
+  // the input stage clears itself between frames and takes no reset, so that a
+  // frame can start in the first cycle after the ring reset
+  always_ff @(posedge clock) begin
+    frame_end_q <= ring_frame_in && bit_count_q == 6'd47;
+    if (ring_frame_in) begin
+      bit_count_q <= bit_count_q + 6'd1;
     end else begin
-      frame_end_q <= ring_frame_in && bit_count_q == 6'd47;
-      if (ring_frame_in) begin
-        bit_count_q <= bit_count_q + 6'd1;
-      end else begin
-        bit_count_q <= '0;
-      end
+      bit_count_q <= '0;
     end
   end
 

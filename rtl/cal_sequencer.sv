@@ -7,6 +7,8 @@ module cal_sequencer #(
   input  logic        cal_enable,
   input  logic        update_enable,
   input  logic [9:0]  chip_phase,
+  input  logic [125:0] sign_current,
+  input  logic [125:0] sign_previous,
   input  logic        ref_primed,
   input  logic        capture_done,
   input  logic        capture_abort,
@@ -21,6 +23,7 @@ module cal_sequencer #(
   output logic [8:0]  replay_word,
   output logic [9:0]  replay_phase,
   output logic [5:0]  replay_base,
+  output logic [LANES-1:0][3:0] lane_signs,
   output logic        bank_a_read_select_n,
   output logic [8:0]  bank_a_read_address,
   output logic        bank_b_read_select_n,
@@ -45,6 +48,7 @@ module cal_sequencer #(
   localparam logic [8:0] BOUNDARY_TICK = 9'd511;
   localparam logic [8:0] PASS_TICK = 9'(PASS_OFFSET - 1);
   localparam logic [8:0] DRAIN_TICK = 9'(PASS_OFFSET + 4);
+  localparam logic [8:0] SIGN_TICK = 9'(PASS_OFFSET + 2);
   localparam logic [2:0] LAST_PASS = 3'(PASSES - 1);
   localparam logic [2:0] LAST_BUT_ONE_PASS = 3'(PASSES - 2);
   localparam logic [5:0] LANE_STEP = 6'(LANES);
@@ -189,6 +193,42 @@ module cal_sequencer #(
     end
   end
 
+  // code signs of each bank, taken in the first cycle of its capture window
+  logic [125:0] bank_sign_before_q [2];
+  logic [125:0] bank_sign_after_q [2];
+  logic [LANES-1:0][3:0] lane_signs_q;
+  logic [LANES-1:0][3:0] lane_signs_next;
+
+  always_ff @(posedge clock) begin
+    if (capture_start_q) begin
+      bank_sign_before_q[capture_bank_q] <= sign_previous;
+      bank_sign_after_q[capture_bank_q] <= sign_current;
+    end
+  end
+
+  // each lane's signs change when the first word of its pass reaches the lane
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_signs_next[l] = '0;
+      for (int q = 0; q < PASSES; q++) begin
+        if (q * LANES + l <= 62 && pass_q == 3'(q)) begin
+          lane_signs_next[l] = {bank_sign_after_q[replay_bank_q][63 + q * LANES + l],
+                                bank_sign_before_q[replay_bank_q][63 + q * LANES + l],
+                                bank_sign_after_q[replay_bank_q][q * LANES + l],
+                                bank_sign_before_q[replay_bank_q][q * LANES + l]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      lane_signs_q <= '0;
+    end else if (cycle_count == SIGN_TICK) begin
+      lane_signs_q <= lane_signs_next;
+    end
+  end
+
   // drain of the pass that just ended
   logic       drain_pending_q;
   logic       drain_active_q;
@@ -280,6 +320,7 @@ module cal_sequencer #(
   assign replay_word = word_q;
   assign replay_phase = phase_q;
   assign replay_base = base_q;
+  assign lane_signs = lane_signs_q;
   assign bank_a_read_select_n = bank_a_select_n_q;
   assign bank_a_read_address = bank_a_address_q;
   assign bank_b_read_select_n = bank_b_select_n_q;

@@ -115,13 +115,17 @@ module scheldt_cal #(
   );
 
   // dither
-  logic [8:0] cycle_count;
+  logic [8:0]   cycle_count;
+  logic [125:0] sign_current;
+  logic [125:0] sign_previous;
 
   cal_dither u_dither (
-    .clock       (core_clock),
-    .reset_n     (core_reset_n),
-    .cycle_count (cycle_count),
-    .dither_chip (dither_chip)
+    .clock         (core_clock),
+    .reset_n       (core_reset_n),
+    .cycle_count   (cycle_count),
+    .dither_chip   (dither_chip),
+    .sign_current  (sign_current),
+    .sign_previous (sign_previous)
   );
 
   // configuration
@@ -302,7 +306,8 @@ module scheldt_cal #(
   logic [9:0]              replay_phase;
   logic [5:0]              replay_base;
   logic [GROUPS-1:0][61:0] group_sample;
-  logic [GROUPS-1:0][21:0] group_control;
+  logic [GROUPS-1:0][23:0] group_control;
+  logic [LANES-1:0][3:0]   lane_signs;
   logic [GROUPS-1:0]       lane_group_clock;
   logic                    lane_clock_enable;
   logic                    drain_shift;
@@ -342,6 +347,7 @@ module scheldt_cal #(
       .reset_n     (core_reset_n),
       .sample      (group_sample[i / 4]),
       .control     (group_control[i / 4]),
+      .signs       (lane_signs[i]),
       .drain_shift (drain_shift),
       .drain_in    (drain_chain[i + 1]),
       .drain_out   (drain_chain[i])
@@ -452,6 +458,8 @@ module scheldt_cal #(
     .cal_enable              (cal_enable),
     .update_enable           (update_enable),
     .chip_phase              (chip_phase),
+    .sign_current            (sign_current),
+    .sign_previous           (sign_previous),
     .ref_primed              (ref_primed),
     .capture_done            (capture_done),
     .capture_abort           (capture_abort),
@@ -466,6 +474,7 @@ module scheldt_cal #(
     .replay_word             (replay_word),
     .replay_phase            (replay_phase),
     .replay_base             (replay_base),
+    .lane_signs              (lane_signs),
     .bank_a_read_select_n    (bank_a_read_select_n),
     .bank_a_read_address     (bank_a_read_address),
     .bank_b_read_select_n    (bank_b_read_select_n),
