@@ -158,11 +158,11 @@ Observation port
 ``obs_data[11:0]`` is the earlier and ``obs_data[23:12]`` the later of two ADC
 samples, each 12-bit two's complement. Every clk_obs cycle writes
 {``obs_valid``, ``obs_data``} into the FIFO once the FIFO is out of reset,
-valid or not. The FIFO holds eight words. Its read side starts to deliver one
-word per clk_core cycle when its level reaches ``FIFO_START``, and then
+valid or not. The FIFO holds sixteen words. Its read side starts to deliver
+one word per clk_core cycle when its level reaches ``FIFO_START``, and then
 delivers every cycle. A write into a full FIFO (overflow) is dropped, and a
-delivery from an empty one (underflow) repeats no data: each sets its sticky
-status bit and ``alignment_lost``, and clears ``cal_enable``.
+cycle in which the FIFO is empty (underflow) delivers no word: each sets its
+sticky status bit and ``alignment_lost``, and clears ``cal_enable``.
 
 The latency from the port to the capture is fixed once the FIFO has primed,
 but depends by one cycle on the phase between the clocks at priming. It is
@@ -194,8 +194,9 @@ transfers on a rising edge at which ``trim_valid`` and ``trim_ready`` are both
 1. ``trim_valid`` stays high and ``trim_data`` stays unchanged until the
 transfer. ``trim_valid`` never depends on ``trim_ready`` in the same cycle.
 An update sends exactly 126 words, in the order of the specification's trim
-update. With ``trim_ready`` held at 1 the last word transfers within 140
-cycles of the end of the last pass.
+update. With ``trim_ready`` held at 1 the last word transfers 133 cycles
+after the end of the last pass (see `Figures`_), inside the requirement of
+140.
 
 Configuration ring
 ------------------
@@ -220,8 +221,10 @@ exactly those 48 cycles. Frames are separated by at least one cycle with
      - data
 
 The stage holds each frame whole and sends the processed frame on
-``ring_data_out`` and ``ring_frame_out``, starting two cycles after the
-frame's last bit arrives, with the same timing. An empty or response frame
+``ring_data_out`` and ``ring_frame_out`` with the same timing, starting two
+cycles after the frame's last bit arrives: if that bit is on ``ring_data_in``
+in cycle *t*, ``ring_frame_out`` is 1 in cycles *t* + 2 to *t* + 49. An empty
+or response frame
 passes unchanged. A write or read frame with a hop count above zero passes
 with the hop count less one. A write or read frame with a hop count of zero
 is for this stage, and leaves it as a response:
@@ -248,10 +251,11 @@ A command is accepted when no earlier command of this stage is still in
 flight and the core is out of reset. A command that is not accepted is
 dropped, and software sends it again. A read returns its data in the response
 to a later frame addressed to this stage: the read-valid flag is cleared when
-a read is accepted and set when its data arrives. Writes are posted. A
-command completes in the core within 2,000 ns of its acceptance, trim-state
-accesses included, so a stage sent one frame per 49 cycles never refuses two
-in a row.
+a read is accepted, so the response of the accepting frame already shows it
+cleared, and set when its data arrives. Writes are posted. A command
+completes within 2,400 ns of its acceptance, trim-state accesses during an
+update included, so a stage sent one frame per 49 cycles never refuses two in
+a row.
 
 Registers
 ---------
@@ -326,8 +330,8 @@ are ignored. Fields not listed read 0.
      - 0 after initialization
      - [31:0] integrator word of trim (address - 0x80)
 
-``busy`` is 1 while a capture, a replay or an update is running or an update
-is pending. ``update_active`` is 1 from the first gradient read of an update
+``busy`` is 1 while a capture, a replay or an update is running, or a
+captured bank or an update is pending. ``update_active`` is 1 from the first gradient read of an update
 to its last trim transfer. ``init_done`` rises 128 cycles after the core
 reset's release, when the trim state has been cleared.
 
@@ -343,10 +347,12 @@ Where requests meet
    * - Requests
      - Outcome
    * - Ring access to trim state during an update
-     - Waits until the update is idle, or stalled with every read word
-       written back. A write to a word that the update has not yet read is
-       integrated from; one to a word already updated stands. A read returns
-       the word as stored at that moment.
+     - With ``trim_ready`` held at 1, waits until the update has written back
+       its last word. Once ``trim_ready`` has been 0 while the access waits,
+       the update issues no further reads, and the access is served once
+       every read word has been written back. A write to a word that the
+       update has not yet read is integrated from; one to a word already
+       updated stands. A read returns the word as stored at that moment.
    * - Ring access to trim state before ``init_done``
      - Waits until the initialization has finished, then is served.
    * - Ring write to a configuration register while a block is in flight
@@ -362,8 +368,8 @@ Where requests meet
      - Cannot meet: a bank is replayed only after its capture is complete,
        and captured only when it is not being replayed.
    * - Reference write and its delayed read on one macro
-     - Cannot meet on one address: a delay of at least 4 instants keeps the
-       read address at least two cycles behind the write address.
+     - Cannot meet on one address: a delay of at least 4 instants keeps each
+       macro's read at least one word behind its write.
    * - Gradient drain write and update read of one half
      - Cannot meet on one address: the update reads the last pass's words
        after they are written, and a replay that drains into a half starts
@@ -388,7 +394,12 @@ Figures
 The testbench's sustained workload prints ``FIGURE block_cycles N``, the
 cycles between the first trim transfers of two consecutive updates in steady
 state, and ``FIGURE trim_update_cycles N``, the cycles from the end of the
-last pass to the last trim transfer with ``trim_ready`` held at 1. The end of
-the last pass is taken as the cycle in which ``update_active`` would rise
-less one, which the testbench finds as the first trim transfer less the
-update's fixed latency of the specification's trim update.
+last pass to the last trim transfer with ``trim_ready`` held at 1. Cycles
+are counted as the dither port counts them, and a transfer is in the cycle at
+whose closing edge ``trim_valid`` and ``trim_ready`` are both 1. The end of
+the last pass is the cycle *E* in which the dither counter reads 8 after the
+pass's last word. When the update unit is idle at *E* and no ring access to
+trim state is being served, ``trim_valid`` rises in cycle *E* + 8, and with
+``trim_ready`` held at 1 the words transfer in cycles *E* + 8 to *E* + 133.
+The testbench therefore takes *E* as the cycle in which ``trim_valid`` rises
+less 8, and the figure is 133 at every lane count.

@@ -44,7 +44,7 @@ Units
      - Cycle counter and 126 registered Walsh chips on ``dither_chip``
    * - ``cal_obs_fifo``
      - clk_obs, clk_core
-     - Asynchronous FIFO of 8 words of 25 bits, Gray pointers
+     - Asynchronous FIFO of 16 words of 25 bits, Gray pointers
    * - ``cal_ref_delay``
      - clk_core
      - Reference delay line in two 256x32 macros, one per instant
@@ -158,12 +158,16 @@ The reference delay writes each reference instant with its ``ref_valid`` into
 the macro of its parity (RD0 even, RD1 odd) at a running write address, one
 word per macro per cycle. It reads the two macros at their own addresses, so
 the delay *D* counts in instants (4 to 509). An odd delay pairs across a word
-boundary, and the two read words then swap places. The pair of ADC instants
-that the FIFO delivers in cycle *c* is paired with reference instants
-2*c* - *D* and 2*c* + 1 - *D*, where reference instant 2*c'* + *i* is half *i*
-of ``ref_data`` in cycle *c'*. The floor of 4 keeps the two addresses of one
-macro at least two cycles apart, since the macro does not define a read and a
-write of one address in the same cycle.
+boundary, and the two read words then swap places. A capture window that
+opens in cycle *c*\ :sub:`0`, in which the dither counter reads 0, takes 512
+consecutive FIFO words and pairs word *j* (0 to 511) with reference instants
+2(*c*\ :sub:`0` + *j*) - *D* and 2(*c*\ :sub:`0` + *j*) + 1 - *D*. Reference
+instant 2*c'* + *i* is half *i* of ``ref_data`` in cycle *c'*, the cycle that
+ends with the rising edge at which the port is sampled, counted as the dither
+port counts cycles. Word *j* reaches the residual arithmetic in cycle
+*c*\ :sub:`0` + *j* + 3, so the floor of 4 keeps each macro's read at least
+one word behind its write, since the macro does not define a read and a write
+of one address in the same cycle.
 
 Residual
 --------
@@ -271,15 +275,19 @@ sum, sign-extended) and the state, and writes
 then sends {*k*, value} on the trim port. The update handles one trim per
 cycle in pass order: pass 0 first, and within a pass lane 0 first, each
 lane's current trim before its delay trim. The earlier passes' entries are
-read while the last pass drains, so the 126th trim reaches the port about
-135 cycles after the last pass ends when ``trim_ready`` stays high.
+read while the last pass drains, so the 126th trim transfers 133 cycles
+after the last pass ends when ``trim_ready`` stays high (interface, Figures).
 
 ``trim_ready`` low stalls the output through a skid buffer deep enough for
 every trim in flight. No state read is issued while the skid buffer could
 overflow, and every read word is written back before the stall takes hold, so
 a stall leaves no read-modify-write open. A ring access to trim state is
-served when the update is idle or stalled in this way, so it always sees a
-word that is either fully updated or not yet read.
+served only when no read word is waiting to be written back, so it always
+sees a word that is either fully updated or not yet read. While
+``trim_ready`` stays high the access waits for the end of the update, which
+keeps the update inside its 140 cycles. Once ``trim_ready`` has been low
+while the access waits, the update issues no further reads until the access
+has been served, so a long stall cannot hold the access.
 
 After each core reset the sequencer writes zero into all 128 trim-state
 words. Until that is done, which takes 128 cycles, no calibration starts and
@@ -290,7 +298,10 @@ Block schedule
 
 The capture banks are double buffered. While bank X is replayed, the next
 block is captured into bank Y during the last pass of that replay, starting
-on a code boundary (dither counter at 0). The update for bank X runs in the
+on a code boundary (dither counter at 0). Passes start when the dither
+counter reads 8, so that a capture's completion is known before the replay
+of its bank starts, and a capture ends 8 cycles before the pass during which
+it runs. The update for bank X runs in the
 cycles after its last pass, when no capture is active, so a captured block
 never straddles a trim change. The effect of an update shows two blocks
 later, as is normal for an integrating loop.
@@ -299,11 +310,14 @@ Three interlocks keep back-pressure and errors to whole code periods:
 
 1. A bank is replayed only after a complete capture.
 2. A capture starts only at a code boundary at which no replay is running or
-   the running replay starts its last pass. It therefore ends exactly when
-   that pass ends, before its update starts. No update is then pending or
-   running, and 256 cycles have passed since the last update ended, because
-   the loop takes up to that long (the reach of the reference delay) to show
-   a trim change at the FIFO output.
+   the pass that starts 8 cycles later is the running replay's last, no
+   captured bank waits for its replay, no update is pending or running, and
+   at least 256 cycles have passed since the last trim transfer of the last
+   update, because the loop takes up to that long (the reach of the reference
+   delay) to show a trim change at the FIFO output. It therefore ends before
+   the update of the running replay starts. No capture starts before
+   ``init_done``, nor in the first 256 cycles after the core reset's release,
+   while the reference delay fills.
 3. A replay starts only when the update that last read its gradient half has
    finished. Interlock 2 already implies this; it is also asserted in the
    testbench.
@@ -312,7 +326,7 @@ An update that finds the update unit busy waits for it. When a capture is
 aborted, or is barred at the start of the last pass, the replay ends, its
 update runs, and the next capture starts at the first code boundary that
 interlock 2 allows, with the lanes idle until it completes. With no stall
-that is the second code boundary after the last pass, so that block period
+that is the first code boundary after the last pass ends, so that block period
 grows by 1,024 cycles (512 for the barred period and 512 for the capture
 alone).
 
@@ -321,7 +335,10 @@ Errors
 
 A pair with ``obs_valid`` low, or whose delayed ``ref_valid`` is low, inside
 a capture window aborts the capture. The bank is not marked full, and the
-sticky ``capture_aborted`` status bit is set.
+sticky ``capture_aborted`` status bit is set. A cycle in which the FIFO
+delivers no word, before it has primed or in an underflow, counts as a pair
+with ``obs_valid`` low, so an underflow inside a window also sets
+``capture_aborted``.
 
 A FIFO overflow or underflow, or a reset of either FIFO side, changes the
 latency from the ADC to the capture by an unknown number of cycles. Each sets
@@ -331,7 +348,9 @@ resumes only when the ring sets ``cal_enable`` again.
 Clearing ``cal_enable``, by the ring or by an error, aborts a capture in
 progress without setting ``capture_aborted`` and starts no new one. A replay
 in progress and its update still complete, since their bank was captured
-before the change.
+before the change, and so does the replay of a bank whose capture completed
+before it. A FIFO reset clears ``cal_enable`` in the cycle in which the FIFO
+stops delivering, so it aborts a capture without ``capture_aborted``.
 
 Alignment search
 ----------------
@@ -466,12 +485,17 @@ Resets
 
 Each domain has its own active-low asynchronous reset: ``rst_core_n``,
 ``rst_obs_n`` and ``rst_ring_n``. Inside its own domain a reset asserts
-asynchronously and releases through ``cal_reset_sync``. A signal that another
-domain samples is never cleared asynchronously: the other domain sees the
-reset through a ``cal_sync`` of its own, so assertion and release both reach
-it on its clock edges, and it clears its side synchronously. This keeps a
-reset of one domain from changing a register that a running domain samples
-in mid-cycle.
+asynchronously and releases through ``cal_reset_sync``. No other domain
+takes that reset as a reset. It sees the reset port through a ``cal_sync`` of
+its own, so assertion and release both reach it on its clock edges, and it
+clears its side synchronously. The Gray pointers, the request and the
+acknowledge are registered once more after their ``cal_sync``, so that the
+clear reaches the receiving side no later than any change that the reset
+makes to them, and the clear takes priority. FIFO words and handshake data
+carry no reset. This keeps a reset of one domain from changing a register
+that a running domain samples in mid-cycle. Every clock gate is open while
+the core reset is asserted, so that gated registers take their reset in any
+simulator.
 
 .. list-table::
    :header-rows: 1
