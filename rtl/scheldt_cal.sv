@@ -595,4 +595,26 @@ module scheldt_cal #(
   // scan chains are stitched by the flow
   assign scan_out = 8'd0;
 
+  // no macro reads the word that it writes in the same cycle
+  property capture_a_ports_apart;
+    @(posedge core_clock) disable iff (!core_reset_n)
+      !bank_a_write_select_n && !bank_a_read_select_n |-> bank_a_write_address != bank_a_read_address;
+  endproperty
+
+  assert property (capture_a_ports_apart);
+
+  property capture_b_ports_apart;
+    @(posedge core_clock) disable iff (!core_reset_n)
+      !bank_b_write_select_n && !bank_b_read_select_n |-> bank_b_write_address != bank_b_read_address;
+  endproperty
+
+  assert property (capture_b_ports_apart);
+
+  property gradient_ports_apart;
+    @(posedge core_clock) disable iff (!core_reset_n)
+      !gradient_write_select_n && !gradient_read_select_n |-> gradient_write_address != gradient_read_address;
+  endproperty
+
+  assert property (gradient_ports_apart);
+
 endmodule
