@@ -8,20 +8,18 @@ module cal_broadcast #(
   input  logic                    replay_bank,
   input  logic [8:0]              replay_word,
   input  logic [9:0]              replay_phase,
-  input  logic [5:0]              replay_base,
   input  logic [31:0]             bank_a_even,
   input  logic [31:0]             bank_a_odd,
   input  logic [31:0]             bank_b_even,
   input  logic [31:0]             bank_b_odd,
   output logic [GROUPS-1:0][61:0] group_sample,
-  output logic [GROUPS-1:0][23:0] group_control
+  output logic [GROUPS-1:0][17:0] group_control
 );
 
   // control waits two cycles for the read data
   logic       valid_q [2];
   logic       first_q [2];
   logic       bank_q [2];
-  logic [5:0] base_q [2];
   logic [10:0] instant_q;
   logic [7:0]  chip_odd_next;
   logic [7:0]  chip_even_q;
@@ -33,17 +31,14 @@ module cal_broadcast #(
         valid_q[i] <= 1'b0;
         first_q[i] <= 1'b0;
         bank_q[i] <= 1'b0;
-        base_q[i] <= '0;
       end
     end else begin
       valid_q[0] <= replay_valid;
       first_q[0] <= replay_first;
       bank_q[0] <= replay_bank;
-      base_q[0] <= replay_base;
       valid_q[1] <= valid_q[0];
       first_q[1] <= first_q[0];
       bank_q[1] <= bank_q[0];
-      base_q[1] <= base_q[0];
     end
   end
 
@@ -77,7 +72,7 @@ module cal_broadcast #(
 
   // one registered copy per lane group, kept apart in synthesis
   (* keep *) logic [61:0] group_sample_q [GROUPS];
-  (* keep *) logic [23:0] group_control_q [GROUPS];
+  (* keep *) logic [17:0] group_control_q [GROUPS];
 
   always_ff @(posedge clock) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -92,7 +87,7 @@ module cal_broadcast #(
       end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_control_q[g] <= {chip_odd_q, chip_even_q, base_q[1], first_q[1], valid_q[1]};
+        group_control_q[g] <= {chip_odd_q, chip_even_q, first_q[1], valid_q[1]};
       end
     end
   end

@@ -92,14 +92,13 @@ module cal_capture (
     end
   end
 
-  // stage 1: partial products
+  // stage 1: partial products, one per nibble of the gain
   logic               stage1_valid_q;
   logic               stage1_first_q;
   logic               stage1_last_q;
   logic               stage1_bank_q;
   logic [8:0]         stage1_index_q;
-  logic signed [22:0] product_low_q [2];
-  logic signed [22:0] product_high_q [2];
+  logic signed [18:0] product_q [2][4];
   logic signed [20:0] base_q [2];
   logic [11:0]        codes_stage1_q [2];
   logic [19:0]        instant [2];
@@ -135,14 +134,15 @@ module cal_capture (
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < 2; i++) begin
-      product_low_q[i] <= reference_signed[i] * $signed({1'b0, gain_q[7:0]});
-      product_high_q[i] <= reference_signed[i] * $signed({1'b0, gain_q[15:8]});
+      for (int j = 0; j < 4; j++) begin
+        product_q[i][j] <= reference_signed[i] * $signed({1'b0, gain_q[4*j +: 4]});
+      end
       base_q[i] <= 21'(signed'({sample[i], 8'd0})) - 21'(signed'(offset_q));
       codes_stage1_q[i] <= {instant[i][19:14], instant[i][13:8]};
     end
   end
 
-  // stage 2: final product add
+  // stage 2: final product add of the four nibble products
   logic               stage2_valid_q;
   logic               stage2_first_q;
   logic               stage2_last_q;
@@ -155,7 +155,7 @@ module cal_capture (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      product[i] = 31'(product_low_q[i]) + (31'(product_high_q[i]) <<< 8);
+      product[i] = 31'(product_q[i][0]) + (31'(product_q[i][1]) <<< 4) + (31'(product_q[i][2]) <<< 8) + (31'(product_q[i][3]) <<< 12);
     end
   end
 

@@ -22,8 +22,7 @@ module cal_sequencer #(
   output logic        replay_bank,
   output logic [8:0]  replay_word,
   output logic [9:0]  replay_phase,
-  output logic [5:0]  replay_base,
-  output logic [LANES-1:0][3:0] lane_signs,
+  output logic [LANES-1:0][10:0] lane_setup,
   output logic        bank_a_read_select_n,
   output logic [8:0]  bank_a_read_address,
   output logic        bank_b_read_select_n,
@@ -48,7 +47,7 @@ module cal_sequencer #(
   localparam logic [8:0] BOUNDARY_TICK = 9'd511;
   localparam logic [8:0] PASS_TICK = 9'(PASS_OFFSET - 1);
   localparam logic [8:0] DRAIN_TICK = 9'(PASS_OFFSET + 4);
-  localparam logic [8:0] SIGN_TICK = 9'(PASS_OFFSET + 2);
+  localparam logic [8:0] SETUP_TICK = 9'(PASS_OFFSET + 1);
   localparam logic [2:0] LAST_PASS = 3'(PASSES - 1);
   localparam logic [2:0] LAST_BUT_ONE_PASS = 3'(PASSES - 2);
   localparam logic [5:0] LANE_STEP = 6'(LANES);
@@ -196,8 +195,8 @@ module cal_sequencer #(
   // code signs of each bank, taken in the first cycle of its capture window
   logic [125:0] bank_sign_before_q [2];
   logic [125:0] bank_sign_after_q [2];
-  logic [LANES-1:0][3:0] lane_signs_q;
-  logic [LANES-1:0][3:0] lane_signs_next;
+  logic [LANES-1:0][10:0] lane_setup_q;
+  logic [LANES-1:0][10:0] lane_setup_next;
 
   always_ff @(posedge clock) begin
     if (capture_start_q) begin
@@ -206,16 +205,19 @@ module cal_sequencer #(
     end
   end
 
-  // each lane's signs change when the first word of its pass reaches the lane
+  // lane setup: active, code of the current trim (segment + 1) and four signs.
+  // Each lane registers it once more, so the first word of a pass meets the new setup.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_signs_next[l] = '0;
+      lane_setup_next[l] = '0;
       for (int q = 0; q < PASSES; q++) begin
         if (q * LANES + l <= 62 && pass_q == 3'(q)) begin
-          lane_signs_next[l] = {bank_sign_after_q[replay_bank_q][63 + q * LANES + l],
+          lane_setup_next[l] = {bank_sign_after_q[replay_bank_q][63 + q * LANES + l],
                                 bank_sign_before_q[replay_bank_q][63 + q * LANES + l],
                                 bank_sign_after_q[replay_bank_q][q * LANES + l],
-                                bank_sign_before_q[replay_bank_q][q * LANES + l]};
+                                bank_sign_before_q[replay_bank_q][q * LANES + l],
+                                1'b1,
+                                6'(q * LANES + l + 1)};
         end
       end
     end
@@ -223,9 +225,9 @@ module cal_sequencer #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      lane_signs_q <= '0;
-    end else if (cycle_count == SIGN_TICK) begin
-      lane_signs_q <= lane_signs_next;
+      lane_setup_q <= '0;
+    end else if (cycle_count == SETUP_TICK) begin
+      lane_setup_q <= lane_setup_next;
     end
   end
 
@@ -319,8 +321,7 @@ module cal_sequencer #(
   assign replay_bank = replay_bank_q;
   assign replay_word = word_q;
   assign replay_phase = phase_q;
-  assign replay_base = base_q;
-  assign lane_signs = lane_signs_q;
+  assign lane_setup = lane_setup_q;
   assign bank_a_read_select_n = bank_a_select_n_q;
   assign bank_a_read_address = bank_a_address_q;
   assign bank_b_read_select_n = bank_b_select_n_q;

@@ -304,10 +304,9 @@ module scheldt_cal #(
   logic                    replay_bank;
   logic [8:0]              replay_word;
   logic [9:0]              replay_phase;
-  logic [5:0]              replay_base;
   logic [GROUPS-1:0][61:0] group_sample;
-  logic [GROUPS-1:0][23:0] group_control;
-  logic [LANES-1:0][3:0]   lane_signs;
+  logic [GROUPS-1:0][17:0] group_control;
+  logic [LANES-1:0][10:0]  lane_setup;
   logic [GROUPS-1:0]       lane_group_clock;
   logic                    lane_clock_enable;
   logic                    drain_shift;
@@ -321,7 +320,6 @@ module scheldt_cal #(
     .replay_bank   (replay_bank),
     .replay_word   (replay_word),
     .replay_phase  (replay_phase),
-    .replay_base   (replay_base),
     .bank_a_even   (bank_a_even),
     .bank_a_odd    (bank_a_odd),
     .bank_b_even   (bank_b_even),
@@ -342,12 +340,12 @@ module scheldt_cal #(
   assign drain_chain[LANES] = '0;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    cal_lane #(.LANE_INDEX(i)) u_lane (
+    cal_lane u_lane (
       .clock       (lane_group_clock[i / 4]),
       .reset_n     (core_reset_n),
       .sample      (group_sample[i / 4]),
       .control     (group_control[i / 4]),
-      .signs       (lane_signs[i]),
+      .setup       (lane_setup[i]),
       .drain_shift (drain_shift),
       .drain_in    (drain_chain[i + 1]),
       .drain_out   (drain_chain[i])
@@ -473,8 +471,7 @@ module scheldt_cal #(
     .replay_bank             (replay_bank),
     .replay_word             (replay_word),
     .replay_phase            (replay_phase),
-    .replay_base             (replay_base),
-    .lane_signs              (lane_signs),
+    .lane_setup              (lane_setup),
     .bank_a_read_select_n    (bank_a_read_select_n),
     .bank_a_read_address     (bank_a_read_address),
     .bank_b_read_select_n    (bank_b_read_select_n),
