@@ -159,3 +159,18 @@ named by their plusargs (``test=workload`` and so on).
      - ``RESIDUAL_SUM`` and ``update_enable`` let software search the delay
        and the chip phase with trims frozen.
      - ``test=workload`` starts with the alignment search
+   * - R-6
+     - Found by simulation, not by reading: at eight words the FIFO
+       overflowed at the default start level, because the writer sees the
+       read pointer two synchronizer stages and one register late, so the
+       level it sees exceeds the real one by up to four words.
+     - Serious
+     - The FIFO holds sixteen words with 5-bit Gray pointers.
+     - ``test=workload`` and ``test=gaps`` at the default ``FIFO_START``
+   * - R-7
+     - Found by reasoning: an overflow in the last few cycles of a capture
+       window reaches the capture only after the window has closed, so the
+       bank can be marked complete with a misaligned tail.
+     - Moderate
+     - None yet; listed as open.
+     - Not covered

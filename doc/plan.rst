@@ -144,8 +144,9 @@ so a loop latency of *L* instants (1 to 1024), counted from the dither
 counter and so including the register in front of ``dither_chip``, is
 matched by *p* = (1024 - *L*) mod 1024. A latency measured at the
 ``dither_chip`` pins needs two more instants. The first capture window
-starts at period 1 at the earliest, because the trim-state initialization
-outlasts period 0, so *S*\ (*P* - 1) is always defined. The window stays one full period, so
+starts at period 1 at the earliest, because the boundary of period 0 is the
+release itself, so *S*\ (*P* - 1) is always defined. The window stays one
+full period, so
 orthogonality holds at any phase. The chip phase is independent of the
 reference delay, because the front end's dither and reference latencies
 differ. The sequencer stores *S*\ (*P* - 1) and *S*\ (*P*) with the bank at
