@@ -317,7 +317,13 @@ place_beside {^u_obs_clock_mux[./]u_cell$} $x [expr {$core_y0 + 4 * $row_height}
 lassign [pin_center clk_ring] x y
 place_beside {^u_ring_clock_mux[./]u_cell$} $x [expr {$core_y1 - 5 * $row_height}]
 lassign [pin_center clk_scan] x y
-for {set stage 0} {$stage < 4} {incr stage} {
+set stages 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_scan_delay[./]g_stage\[[0-9]+\][./]u_stage$} [string map {\\ ""} [$inst getName]]]} {
+    incr stages
+  }
+}
+for {set stage 0} {$stage < $stages} {incr stage} {
   place_beside [format {^u_scan_delay[./]g_stage\[%d\][./]u_stage$} $stage] [expr {$x + 6 * $stage}] [expr {$core_y1 - 6 * $row_height}]
 }
 
