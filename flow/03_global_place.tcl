@@ -5,6 +5,64 @@ read_constraints
 bar_cells
 set block [ord::get_db_block]
 
+# the obs registers stand at the south end of the channel between the macro
+# groups, beside their pins and root mux, so that the obs tree stays near 1.0 ns;
+# the ring registers stand just south of the channel's north end, since their
+# wide buses to the band overflow the channel itself
+proc macro_box {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "no macro matches $pattern"
+}
+set core [$block getCoreArea]
+set halo [expr {round(10 * [$block getDbUnitsPerMicron])}]
+set channel_x0 [expr {[[macro_box {^u_gradient[./]u_macro$}] xMax] + $halo}]
+set channel_x1 [expr {[[macro_box {^u_capture_b0[./]u_macro$}] xMin] - $halo}]
+set north_row [expr {[[macro_box {^u_capture_b0[./]u_macro$}] yMin] - $halo}]
+set wide [expr {200 * [$block getDbUnitsPerMicron]}]
+foreach {name pattern fill x0 x1 top} [list \
+  obs {^u_obs_clock_mux[./]u_cell$} 0.4 $channel_x0 $channel_x1 "" \
+  ring {^u_ring_clock_mux[./]u_cell$} 0.3 [expr {$channel_x0 - $wide}] [expr {$channel_x1 + $wide}] $north_row] {
+  set mux ""
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      set mux $inst
+    }
+  }
+  if {$mux eq ""} {
+    error "no root mux for $name"
+  }
+  set registers {}
+  set area 0.0
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend registers $inst
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  set height [expr {max(60 * [$block getDbUnitsPerMicron], round($area / $fill / ($x1 - $x0)))}]
+  if {$top eq ""} {
+    set y0 [$core yMin]
+    set y1 [expr {$y0 + $height}]
+  } else {
+    set y1 $top
+    set y0 [expr {$y1 - $height}]
+  }
+  set region [odb::dbRegion_create $block ${name}_registers]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region ${name}_registers]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  puts [format "%s registers: %d in %.1f x %.1f um at %.1f %.1f" $name [llength $registers] \
+    [expr {($x1 - $x0) / 1000.0}] [expr {$height / 1000.0}] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.5 -random_seed 1
 
