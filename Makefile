@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 NETLIST ?= $(SYNTH_NETLIST)
-FLOW := build/flow
+FLOW ?= build/flow
 VIEWS := $(FLOW)/views
 
 # the router protects macro inputs only where the lef gives their gate area
@@ -18,11 +18,15 @@ $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 LIBERTY_FILES := $(SLOW_LIB) $(MACRO_FLOW_LIBS)
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+FAST_LIBERTY_FILES := $(FAST_LIB) $(MACRO_FLOW_LIBS)
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_FLOW_LEFS)
 FLOW_ENV = FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) \
-    PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(LIBERTY_FILES)" LEF_FILES="$(LEF_FILES)"
+    PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(LIBERTY_FILES)" FAST_LIBERTY_FILES="$(FAST_LIBERTY_FILES)" \
+    LEF_FILES="$(LEF_FILES)"
 
 .PHONY: all floorplan global_place place clock_estimate check check-bad-input picture flow-ci flow-force
+.PHONY: clock_tree repair global_route detail_route eco finish gds route
 .DELETE_ON_ERROR:
 
 all: $(FLOW)/05_clock_estimate.rpt check picture
@@ -30,9 +34,17 @@ floorplan: $(FLOW)/01_floorplan.odb
 global_place: $(FLOW)/03_global_place.odb
 place: $(FLOW)/04_detail_place.odb
 clock_estimate: $(FLOW)/05_clock_estimate.rpt
+clock_tree: $(FLOW)/06_clock_tree.odb
+repair: $(FLOW)/07_repair_timing.odb
+global_route: $(FLOW)/08_global_route.odb
+detail_route: $(FLOW)/09_detail_route.odb
+eco: $(FLOW)/10_eco.odb
+finish: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
+route: gds
 
 # content stamps: a stage runs again when the content of its inputs changes
-VIEW_FILES := $(LIBERTY_FILES) $(LEF_FILES)
+VIEW_FILES := $(LIBERTY_FILES) $(FAST_LIB) $(LEF_FILES)
 STAGE_SUM = tools/stamp.sh $@ "$$($(PNR) -version 2>/dev/null | tail -n 1)" -- flow/libraries.tcl $(VIEW_FILES)
 
 $(FLOW)/01_floorplan.md5: flow-force $(NETLIST) $(VIEW_FILES)
@@ -49,6 +61,26 @@ $(FLOW)/04_detail_place.md5: flow-force $(FLOW)/03_global_place.md5
 
 $(FLOW)/05_clock_estimate.md5: flow-force $(FLOW)/04_detail_place.md5
 	@$(STAGE_SUM) flow/05_clock_estimate.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/04_detail_place.md5
+
+ROUTE_SUM = $(STAGE_SUM) flow/timing.tcl
+
+$(FLOW)/06_clock_tree.md5: flow-force $(FLOW)/04_detail_place.md5
+	@$(ROUTE_SUM) flow/06_clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/04_detail_place.md5
+
+$(FLOW)/07_repair_timing.md5: flow-force $(FLOW)/06_clock_tree.md5
+	@$(ROUTE_SUM) flow/07_repair_timing.tcl $(FLOW)/06_clock_tree.md5
+
+$(FLOW)/08_global_route.md5: flow-force $(FLOW)/07_repair_timing.md5
+	@$(ROUTE_SUM) flow/08_global_route.tcl $(FLOW)/07_repair_timing.md5
+
+$(FLOW)/09_detail_route.md5: flow-force $(FLOW)/08_global_route.md5
+	@$(ROUTE_SUM) flow/09_detail_route.tcl $(FLOW)/08_global_route.md5
+
+$(FLOW)/10_eco.md5: flow-force $(FLOW)/09_detail_route.md5
+	@$(ROUTE_SUM) flow/10_eco.tcl $(FLOW)/09_detail_route.md5
+
+$(FLOW)/11_finish.md5: flow-force $(FLOW)/10_eco.md5
+	@$(ROUTE_SUM) flow/11_finish.tcl $(FLOW)/10_eco.md5
 
 # stages
 $(FLOW)/01_floorplan.odb: $(FLOW)/01_floorplan.md5
@@ -72,6 +104,37 @@ $(FLOW)/04_detail_place.odb: $(FLOW)/04_detail_place.md5 $(FLOW)/03_global_place
 
 $(FLOW)/05_clock_estimate.rpt: $(FLOW)/05_clock_estimate.md5 $(FLOW)/04_detail_place.odb
 	$(FLOW_ENV) $(PNR) -log $(FLOW)/05_clock_estimate.log flow/05_clock_estimate.tcl
+
+# clock tree to gds; the routing stages time both modes at the slow and fast corner
+$(FLOW)/06_clock_tree.odb: $(FLOW)/06_clock_tree.md5 $(FLOW)/04_detail_place.odb
+	$(FLOW_ENV) $(PNR) -log $(FLOW)/06_clock_tree.log flow/06_clock_tree.tcl
+
+$(FLOW)/07_repair_timing.odb: $(FLOW)/07_repair_timing.md5 $(FLOW)/06_clock_tree.odb
+	$(FLOW_ENV) $(PNR) -log $(FLOW)/07_repair_timing.log flow/07_repair_timing.tcl
+
+$(FLOW)/08_global_route.odb: $(FLOW)/08_global_route.md5 $(FLOW)/07_repair_timing.odb
+	$(FLOW_ENV) $(PNR) -log $(FLOW)/08_global_route.log flow/08_global_route.tcl
+	@if grep -E '^\[INFO GRT-9010\]' $(FLOW)/08_global_route.log; then \
+	    echo "global route overflows, see $(FLOW)/08_global_route.log" >&2; exit 1; fi
+
+$(FLOW)/09_detail_route.odb: $(FLOW)/09_detail_route.md5 $(FLOW)/08_global_route.odb
+	$(FLOW_ENV) PDK_ROOT=$(PDK_ROOT) $(PNR) -log $(FLOW)/09_detail_route.log flow/09_detail_route.tcl
+
+$(FLOW)/10_eco.odb: $(FLOW)/10_eco.md5 $(FLOW)/09_detail_route.odb
+	$(FLOW_ENV) PDK_ROOT=$(PDK_ROOT) $(PNR) -log $(FLOW)/10_eco.log flow/10_eco.tcl
+
+$(FLOW)/10_eco.slow.spef $(FLOW)/10_eco.fast.spef: $(FLOW)/10_eco.odb
+
+$(FLOW)/final.def: $(FLOW)/11_finish.md5 $(FLOW)/10_eco.odb
+	$(FLOW_ENV) $(PNR) -log $(FLOW)/11_finish.log flow/11_finish.tcl
+
+$(FLOW)/final.v $(FLOW)/final.odb: $(FLOW)/final.def
+
+PYTHON_EXE ?= python3
+GDS_FILES := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+$(FLOW)/final.gds: $(FLOW)/final.def flow/12_gds.py
+	$(FLOW_ENV) GDS_FILES="$(GDS_FILES)" $(PYTHON_EXE) flow/12_gds.py > $(FLOW)/12_gds.log 2>&1 || { cat $(FLOW)/12_gds.log; exit 1; }
+	@cat $(FLOW)/12_gds.log
 
 flow-force:
 
@@ -97,3 +160,52 @@ $(FLOW)/placed.png: $(FLOW)/04_detail_place.def
 # ci: the flow through global placement and its check
 flow-ci: $(FLOW)/03_global_place.odb
 	$(MAKE) --no-print-directory check PLACED_DEF=$(FLOW)/03_global_place.def
+
+# own checks: the clock trees after each build, and the routed design
+CHECK_DIR := $(FLOW)/checks
+TT_LIBERTY_FILES := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_FLOW_LIBS)
+NOMINAL_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+CHECK_ENV = $(FLOW_ENV) CHECK_DIR=$(CHECK_DIR) TT_LIBERTY_FILES="$(TT_LIBERTY_FILES)" RULES_FILE=$(NOMINAL_RULES)
+ROUTED_ENV = CHECK_ODB=$(FLOW)/10_eco.odb SPEF_SLOW=$(FLOW)/10_eco.slow.spef SPEF_FAST=$(FLOW)/10_eco.fast.spef
+
+# run_check NAME SCRIPT ENV: the script's own lines, its log kept, its status passed on
+run_check = mkdir -p $(CHECK_DIR); echo "== $(1)"; $(CHECK_ENV) $(3) $(PNR) $(2) > $(CHECK_DIR)/$(1).txt 2>&1; \
+    code=$$?; grep -vE '^\[(INFO|WARNING)|^read |^wrote |^generated-by' $(CHECK_DIR)/$(1).txt; test $$code -eq 0
+
+.PHONY: check-tree check-routed check-routed-bad-input
+
+check-tree: $(FLOW)/07_repair_timing.odb
+	@status=0; \
+	$(call run_check,tree_clock,scripts/clock_tree.tcl,CHECK_ODB=$(FLOW)/07_repair_timing.odb) || status=1; \
+	$(call run_check,tree_hold_buffers,scripts/hold_buffers.tcl,CHECK_ODB=$(FLOW)/07_repair_timing.odb) || status=1; \
+	$(call run_check,tree_utilization,scripts/utilization.tcl,CHECK_ODB=$(FLOW)/07_repair_timing.odb) || status=1; \
+	exit $$status
+
+check-routed: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
+	@status=0; \
+	$(call run_check,routed_clock,scripts/clock_tree.tcl,$(ROUTED_ENV)) || status=1; \
+	$(call run_check,routed_hold_buffers,scripts/hold_buffers.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
+	$(call run_check,routed_hold_tt,scripts/hold_tt.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
+	$(call run_check,routed_utilization,scripts/utilization.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
+	$(call run_check,routed_clock_slew,scripts/clock_slew.tcl,$(ROUTED_ENV)) || status=1; \
+	exit $$status
+
+# each check must fail on a bad input: no tree, a missing database, a hold
+# uncertainty of 2 ns, and a clock-path slew limit of 50 ps
+BAD := $(FLOW)/bad_input
+check-routed-bad-input: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
+	@mkdir -p $(BAD)
+	sed 's/-hold 0.05/-hold 2.0/' $(FUNC_SDC) > $(BAD)/func.sdc
+	sed 's/-hold 0.05/-hold 2.0/' $(SHIFT_SDC) > $(BAD)/shift.sdc
+	{ cat $(FUNC_SDC); echo 'set_max_transition -clock_path 0.05 [all_clocks]'; } > $(BAD)/func_slew.sdc
+	@for case in \
+	    "bad_clock scripts/clock_tree.tcl CHECK_ODB=$(FLOW)/04_detail_place.odb" \
+	    "bad_hold_buffers scripts/hold_buffers.tcl CHECK_ODB=$(BAD)/missing.odb" \
+	    "bad_hold_tt scripts/hold_tt.tcl CHECK_ODB=$(FLOW)/final.odb SDC_FUNC=$(BAD)/func.sdc SDC_SHIFT=$(BAD)/shift.sdc" \
+	    "bad_utilization scripts/utilization.tcl CHECK_ODB=$(BAD)/missing.odb" \
+	    "bad_clock_slew scripts/clock_slew.tcl $(ROUTED_ENV) SDC_FUNC=$(BAD)/func_slew.sdc"; do \
+	    set -- $$case; name=$$1; script=$$2; shift 2; \
+	    if env $(CHECK_ENV) "$$@" $(PNR) $$script > $(BAD)/$$name.txt 2>&1; then \
+	        echo "$$script passed a bad input, see $(BAD)/$$name.txt" >&2; exit 1; fi; \
+	    echo "== $$name: failed as it should"; grep -E '^FAIL' $(BAD)/$$name.txt | head -n 3; \
+	done

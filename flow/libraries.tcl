@@ -5,10 +5,20 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 
-# slow corner only: the sram views are typical and derated in the constraints
+# slow corner, and the fast one behind the clock tree: the sram views are typical
+# in both and derated in the constraints
 set liberty_files $::env(LIBERTY_FILES)
+set fast_liberty_files {}
+if {[info exists ::env(FAST_LIBERTY_FILES)]} {
+  set fast_liberty_files $::env(FAST_LIBERTY_FILES)
+}
 foreach lib $liberty_files {
   read_liberty $lib
+}
+foreach lib $fast_liberty_files {
+  if {$lib ni $liberty_files} {
+    read_liberty $lib
+  }
 }
 
 proc bar_cells {} {
@@ -20,6 +30,21 @@ proc read_constraints {} {
   read_sdc -mode shift $::env(SDC_SHIFT)
   define_scene func -mode func -liberty $::liberty_files
   define_scene shift -mode shift -liberty $::liberty_files
+  set_mode func
+  source $::platform/setRC.tcl
+}
+
+# both modes at the slow and the fast corner
+proc read_corner_constraints {} {
+  if {[llength $::fast_liberty_files] == 0} {
+    error "no fast corner libraries"
+  }
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $::liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_liberty_files
+  }
   set_mode func
   source $::platform/setRC.tcl
 }

@@ -1,0 +1,91 @@
+source flow/libraries.tcl
+source flow/timing.tcl
+
+set_thread_count 8
+read_db $flow_dir/09_detail_route.odb
+set ::clock_tree_built 1
+read_corner_constraints
+bar_cells
+set block [ord::get_db_block]
+read_extracted $flow_dir/09_detail_route
+report_slack "routed"
+
+proc worst {kind} {
+  return [tcl::mathfunc::min {*}[lmap scene {func_slow func_fast shift_slow shift_fast} {scene_slack $scene $kind}]]
+}
+
+proc limit_violations {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# the eco acts on ends below these slacks
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
+set setup [worst setup]
+set hold [worst hold]
+set limits [limit_violations]
+puts [format "before the eco: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limits]
+
+if {$setup < $setup_target || $hold < $hold_target || $limits > 0} {
+  # cells as they stand, to tell new, resized and moved ones afterwards
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin [expr {max($setup_target, 0.0) + 0.05}]
+  repair_timing -hold -hold_margin [expr {max($hold_target, 0.0) + 0.05}]
+
+  # only new and resized cells move in legalization
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # the wires of every net whose pins changed or moved are routed again
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/10_eco_drc.rpt -verbose 1
+  check_antennas
+}
+
+write_db $flow_dir/10_eco.odb
+
+extracted_scenes $flow_dir/10_eco
+report_slack "after the eco"
+puts [format "after the eco: %d limit violations" [limit_violations]]
