@@ -1,10 +1,13 @@
 include = "signoff/scheldt_cal.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/scheldt_cal.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,12 +20,12 @@ sdc = ["constraints/shift.sdc"]
 # run-time copies of the kit's LEFs with an antenna gate area on every input
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[timing.macro_pin]]
@@ -37,3 +40,31 @@ reason = "the scan flip-flops and chains are added by the layout flow after the 
 
 [power]
 workload = "test=workload"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.write_gray_q", "u_obs_fifo.read_gray_q", "u_obs_fifo.overflow_flag_q", "u_obs_fifo.overflow_ack_q", "u_config_sync.request_q", "u_config_sync.acknowledge_q"]
+reason = "Gray-coded FIFO pointers, the overflow flag and its acknowledge, and the four-phase request and acknowledge of the ring handshake, each through a two-stage cal_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_fifo.memory_q"]
+to = ["u_obs_fifo.word_q"]
+reason = "FIFO words are read only below the synchronized write pointer, so a word is static when the read side takes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.request_write_q", "u_config_sync.request_address_q", "u_config_sync.request_data_q"]
+reason = "the ring command is held static while the request is high, and the core copies it only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.response_q"]
+to = ["u_config_sync.complete_data_q"]
+reason = "the core holds the read response static while the acknowledge is high, and the ring copies it only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_obs_n", "rst_ring_n"]
+reason = "each reset port reaches its own domain's reset synchronizer and, as a synchronous clear, a cal_sync in each other domain that it resets"
