@@ -3,6 +3,8 @@ THREADS := 4
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
+# a run of a netlist or the rtl on the kit's functional cell models; the caller fills in {top} and {files}
+SIM_RUN = $(SIM) -DFUNCTIONAL -DUNIT_DELAY= -nospecify --top {top} -f {files}
 EQUIV := eqcheck
 EQUIV_WALL_S := 600
 
