@@ -209,3 +209,46 @@ check-routed-bad-input: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	        echo "$$script passed a bad input, see $(BAD)/$$name.txt" >&2; exit 1; fi; \
 	    echo "== $$name: failed as it should"; grep -E '^FAIL' $(BAD)/$$name.txt | head -n 3; \
 	done
+
+# scan shift through every chain of the routed netlist, and reset from an unknown
+# state on that netlist and on the rtl
+SIM_CHECK_DIR ?= build/sim_checks
+SIM_NETLIST ?= $(FLOW)/final.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS := $(SRAMS:%=sim/%.sv)
+SIM_CHECK_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODELS="$(SRAM_MODELS)" SIM_TIMEOUT=300
+
+.PHONY: sim-checks scan-shift reset-x sim-checks-bad-input
+
+sim-checks: scan-shift reset-x
+
+scan-shift: $(SIM_NETLIST)
+	@$(SIM_CHECK_ENV) scripts/scan_shift.sh $(SIM_CHECK_DIR)/scan_shift $(SIM_NETLIST)
+
+reset-x: $(SIM_NETLIST)
+	@status=0; \
+	$(SIM_CHECK_ENV) scripts/reset_x.sh $(SIM_CHECK_DIR)/reset_x netlist $(SIM_NETLIST) || status=1; \
+	$(SIM_CHECK_ENV) scripts/reset_x.sh $(SIM_CHECK_DIR)/reset_x rtl $(RTL_FILES) || status=1; \
+	exit $$status
+
+# each must fail: a chain cut at one SCD pin, a chain cell held in reset, the
+# ring's output counter without reset in the netlist, the dither counter without
+# reset in the rtl
+SIM_BAD := $(SIM_CHECK_DIR)/bad_input
+sim-checks-bad-input: $(SIM_NETLIST)
+	@mkdir -p $(SIM_BAD)
+	python3 scripts/scan_shift_mutate.py cut 3 $(SIM_NETLIST) $(SIM_BAD)/cut_chain.v
+	python3 scripts/scan_shift_mutate.py reset 5 $(SIM_NETLIST) $(SIM_BAD)/held_cell.v
+	python3 scripts/reset_x_mutate.py netlist $(SIM_NETLIST) 'u_ring.output_count_q[' $(SIM_BAD)/ring_count.v
+	python3 scripts/reset_x_mutate.py rtl rtl/cal_dither.sv count_q $(SIM_BAD)/cal_dither.sv
+	@for case in \
+	    "cut_chain scripts/scan_shift.sh $(SIM_BAD)/cut_chain.v" \
+	    "held_cell scripts/scan_shift.sh $(SIM_BAD)/held_cell.v" \
+	    "ring_count scripts/reset_x.sh netlist $(SIM_BAD)/ring_count.v" \
+	    "dither_count scripts/reset_x.sh rtl $(subst rtl/cal_dither.sv,$(SIM_BAD)/cal_dither.sv,$(RTL_FILES))"; do \
+	    set -- $$case; name=$$1; script=$$2; shift 2; \
+	    if $(SIM_CHECK_ENV) $$script $(SIM_BAD)/$$name "$$@" > $(SIM_BAD)/$$name.txt 2>&1; then \
+	        echo "$$script passed a bad input, see $(SIM_BAD)/$$name.txt" >&2; exit 1; fi; \
+	    echo "== $$name: failed as it should"; grep -E '^FAIL|^unknown|FAIL$$' $(SIM_BAD)/$$name.txt | head -n 4; \
+	done
