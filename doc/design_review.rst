@@ -149,8 +149,11 @@ named by their plusargs (``test=workload`` and so on).
        the first update integrated from random words.
      - Serious
      - The sequencer writes zero into all 128 words after each core reset
-       before calibration or ring access; macro controls are never
-       cleared asynchronously.
+       before calibration or ring access. A write that the reset's
+       assertion cuts short near a clock edge can still damage one word of
+       any macro, but every macro is rewritten before it is read again: the
+       trim state by the initialization, the others by their normal
+       writes.
      - ``test=resets``: trim state reads zero after ``init_done``
    * - R-5
      - After a FIFO restart the latency moves by a cycle and nothing lets
