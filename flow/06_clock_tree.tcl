@@ -1,4 +1,5 @@
 source flow/libraries.tcl
+source flow/clock.tcl
 
 read_db $flow_dir/04_detail_place.odb
 read_corner_constraints
@@ -6,65 +7,6 @@ bar_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-proc find_inst {pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "[llength $found] instances match $pattern"
-  }
-  return [lindex $found 0]
-}
-
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc center {iterm} {
-  set box [$iterm getBBox]
-  return [list [um [$box xCenter]] [um [$box yCenter]]]
-}
-
-proc centroid {iterms} {
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $iterms {
-    lassign [center $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-
-# a clock cell at x y, its output on a net of its own
-proc clock_cell {master name x y {output X}} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm $output] connect $net
-  return $inst
-}
-
-proc drive {inst iterms {output X}} {
-  set net [[$inst findITerm $output] getNet]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 
 proc is_gate {iterm} {
   return [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]
@@ -173,7 +115,7 @@ proc split_sinks {iterms k} {
 
 # a clock gate whose registers spread over more than a tap can span is copied, one
 # copy for each part; then every gate moves to the middle of its registers
-set span 700.0
+set span 500.0
 foreach gate $gates {
   set gated [loads [[$gate findITerm GCLK] getNet]]
   set xs [lmap iterm $gated {lindex [center $iterm] 0}]
@@ -218,8 +160,8 @@ foreach inst $drivers {
   set joined 0
   for {set i 0} {$i < [llength $lines] && !$joined} {incr i} {
     set line [lindex $lines $i]
-    lassign [[lindex $line end] getLocation] lx ly
-    if {[llength $line] < 3 && abs($x - $lx) + abs($y - $ly) < [dbu 300]} {
+    lassign [[lindex $line 0] getLocation] lx ly
+    if {[llength $line] < 2 && abs($x - $lx) + abs($y - $ly) < [dbu 250]} {
       lset lines $i [concat $line [list $inst]]
       set joined 1
     }
@@ -336,51 +278,17 @@ read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 estimate_parasitics -placement
 
-# late arrival of the rising clock edge at a pin
-proc arrival {pin scene} {
-  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no rising clock arrival at [get_full_name $pin] in $scene"
-  }
-  return $late
-}
-
-# the sinks below a driver, through the buffers of the tree
-proc leaves {inst output} {
-  set found {}
-  foreach iterm [loads [[$inst findITerm $output] getNet]] {
-    set load [$iterm getInst]
-    if {[regexp {clkbuf|clkinv} [[$load getMaster] getName]]} {
-      lappend found {*}[leaves $load [expr {[$load findITerm X] ne "NULL" ? "X" : "Y"}]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc latest {driver} {
-  set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]
-  set sinks [leaves $driver $output]
-  set step [expr {max(1, [llength $sinks] / 25)}]
-  set worst 0.0
-  for {set i 0} {$i < [llength $sinks]} {incr i $step} {
-    set iterm [lindex $sinks $i]
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [arrival $pin func_slow])}]
-  }
-  return $worst
-}
-
 # early taps and gates wait behind pad buffers until every branch ends within
 # reach of the latest one at the slow corner
 set pad_delay 0.25
-set pads 0
-set pad_cells {}
 for {set round 0} {$round < 3} {incr round} {
   set latency [dict create]
   foreach driver [concat $taps $gates] {
     dict set latency $driver [latest $driver]
+    if {$round == 0} {
+      lassign [$driver getLocation] x y
+      puts [format "branch %-42s at %7.1f %7.1f  %.3f ns" [$driver getName] [um $x] [um $y] [dict get $latency $driver]]
+    }
   }
   set target [tcl::mathfunc::max {*}[dict values $latency]]
   set added 0
@@ -389,20 +297,40 @@ for {set round 0} {$round < 3} {incr round} {
     if {$count < 1} {
       continue
     }
-    set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
-    lassign [$driver getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set pad [clock_cell sky130_fd_sc_hd__clkbuf_4 clock_pad_${round}_[incr pads] [um $x] [um $y]]
-      [$pad findITerm A] connect [$input getNet]
-      drive $pad [list $input]
-      lappend pad_cells $pad
-      incr added
-    }
+    pad_before [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count
+    incr added $count
   }
   puts [format "pad round %d: latest branch %.3f ns, earliest %.3f ns, %d pads added" $round $target \
     [tcl::mathfunc::min {*}[dict values $latency]] $added]
   if {$added == 0} {
     break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# shift mode: the clk_scan path to the earlier side, the clk_core mux or the obs
+# and ring muxes, gets pad buffers until the trees' mean arrivals at the slow
+# corner meet; the delay chain of the RTL does the bulk of it
+set core_sinks {}
+foreach driver [concat $taps $gates] {
+  lappend core_sinks {*}[leaves $driver [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+}
+set delayed_sinks [concat [leaves $obs_mux X] [leaves $ring_mux X]]
+for {set round 0} {$round < 3} {incr round} {
+  set gap [expr {[mean_arrival $delayed_sinks shift_slow] - [mean_arrival $core_sinks shift_slow]}]
+  set count [expr {int(abs($gap) / $pad_delay)}]
+  puts [format "shift round %d: obs and ring trees %.3f ns behind clk_core, %d pads added" $round $gap $count]
+  if {$count == 0} {
+    break
+  }
+  if {$gap > 0} {
+    pad_before $core_scan $count
+  } elseif {[llength $stages]} {
+    pad_before [[lindex $stages 0] findITerm A] $count
+  } else {
+    pad_before [$obs_mux findITerm A1] $count
+    pad_before [$ring_mux findITerm A1] $count
   }
   detailed_placement
   estimate_parasitics -placement

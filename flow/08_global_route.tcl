@@ -8,10 +8,10 @@ bar_cells
 
 # lower layers are cut back hardest, as the pins crowd them
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.4
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 global_route -congestion_report_file $flow_dir/08_congestion.rpt -verbose
 
 # the margin covers the wire that detailed routing adds to each net

@@ -1,11 +1,13 @@
 source flow/libraries.tcl
 source flow/timing.tcl
+source flow/clock.tcl
 
 set_thread_count 8
 read_db $flow_dir/09_detail_route.odb
 set ::clock_tree_built 1
 read_corner_constraints
 bar_cells
+set db [ord::get_db]
 set block [ord::get_db_block]
 read_extracted $flow_dir/09_detail_route
 report_slack "routed"
@@ -27,7 +29,48 @@ set hold [worst hold]
 set limits [limit_violations]
 puts [format "before the eco: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limits]
 
-if {$setup < $setup_target || $hold < $hold_target || $limits > 0} {
+# the clock branches again on the routed wires: an early tap or gate, and the
+# earlier side of the shift-mode trees, get pad buffers as in the tree stage
+set pad_delay 0.25
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_tap_[0-9]+$} [$inst getName]] || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+    lappend branches $inst
+  }
+}
+set latency [dict create]
+foreach branch $branches {
+  dict set latency $branch [latest $branch]
+}
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+set edits {}
+dict for {branch value} $latency {
+  set count [expr {int(($target - $value) / $pad_delay)}]
+  if {$count > 0} {
+    lappend edits [list [$branch findITerm [expr {[$branch findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count]
+  }
+}
+puts [format "routed branches: latest %.3f ns, earliest %.3f ns, %d to pad" $target [tcl::mathfunc::min {*}[dict values $latency]] [llength $edits]]
+
+set core_mux [find_inst {^u_core_clock_mux[./]u_cell$}]
+set obs_mux [find_inst {^u_obs_clock_mux[./]u_cell$}]
+set ring_mux [find_inst {^u_ring_clock_mux[./]u_cell$}]
+set core_sinks {}
+foreach branch $branches {
+  lappend core_sinks {*}[leaves $branch [expr {[$branch findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+}
+set gap [expr {[mean_arrival [concat [leaves $obs_mux X] [leaves $ring_mux X]] shift_slow] - [mean_arrival $core_sinks shift_slow]}]
+set count [expr {int(abs($gap) / $pad_delay)}]
+puts [format "routed shift trees: obs and ring %.3f ns behind clk_core" $gap]
+if {$count > 0} {
+  if {$gap > 0} {
+    lappend edits [list [$core_mux findITerm A1] $count]
+  } else {
+    lappend edits [list [$obs_mux findITerm A1] $count] [list [$ring_mux findITerm A1] $count]
+  }
+}
+
+if {$setup < $setup_target || $hold < $hold_target || $limits > 0 || [llength $edits]} {
   # cells as they stand, to tell new, resized and moved ones afterwards
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -36,6 +79,17 @@ if {$setup < $setup_target || $hold < $hold_target || $limits > 0} {
 
   remove_fillers
   global_route -start_incremental
+  foreach edit $edits {
+    lassign $edit iterm count
+    set inst [$iterm getInst]
+    unset_dont_touch [$inst getName]
+    unset_dont_touch [[$iterm getNet] getName]
+    pad_before $iterm $count clock_eco_pad
+    set_dont_touch [$inst getName]
+  }
+  foreach pad $pad_cells {
+    set_dont_touch [$pad getName]
+  }
   repair_design
   repair_timing -setup -setup_margin [expr {max($setup_target, 0.0) + 0.05}]
   repair_timing -hold -hold_margin [expr {max($hold_target, 0.0) + 0.05}]
