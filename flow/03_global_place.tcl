@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 
 # the obs registers stand at the south end of the channel between the macro
 # groups, beside their pins and root mux, so that the obs tree stays near 1.0 ns;
-# the ring registers stand just south of the channel's north end, since their
-# wide buses to the band overflow the channel itself
+# the logic behind them up to the next registers joins them, so that only the
+# read word leaves through the channel. The ring registers stand just south of
+# the channel's north end, since their wide buses to the band overflow the
+# channel itself
 proc macro_box {pattern} {
   foreach inst [$::block getInsts] {
     if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
@@ -23,9 +25,41 @@ set channel_x0 [expr {[[macro_box {^u_gradient[./]u_macro$}] xMax] + $halo}]
 set channel_x1 [expr {[[macro_box {^u_capture_b0[./]u_macro$}] xMin] - $halo}]
 set north_row [expr {[[macro_box {^u_capture_b0[./]u_macro$}] yMin] - $halo}]
 set wide [expr {200 * [$block getDbUnitsPerMicron]}]
-foreach {name pattern fill x0 x1 top} [list \
-  obs {^u_obs_clock_mux[./]u_cell$} 0.4 $channel_x0 $channel_x1 "" \
-  ring {^u_ring_clock_mux[./]u_cell$} 0.3 [expr {$channel_x0 - $wide}] [expr {$channel_x1 + $wide}] $north_row] {
+proc fanout_cone {registers} {
+  set cone {}
+  set seen [dict create]
+  foreach inst $registers {
+    dict set seen [$inst getName] 1
+  }
+  set front $registers
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || [dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          dict set seen [$cell getName] 1
+          lappend cone $cell
+          if {[$cell findITerm CLK] eq "NULL"} {
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+
+foreach {name pattern fill x0 x1 top cone} [list \
+  obs {^u_obs_clock_mux[./]u_cell$} 0.4 $channel_x0 $channel_x1 "" 1 \
+  ring {^u_ring_clock_mux[./]u_cell$} 0.3 [expr {$channel_x0 - $wide}] [expr {$channel_x1 + $wide}] $north_row 0] {
   set mux ""
   foreach inst [$block getInsts] {
     if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
@@ -39,10 +73,14 @@ foreach {name pattern fill x0 x1 top} [list \
   set area 0.0
   foreach iterm [[[$mux findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      lappend registers $inst
-      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      lappend registers [$iterm getInst]
     }
+  }
+  if {$cone} {
+    lappend registers {*}[fanout_cone $registers]
+  }
+  foreach inst $registers {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
   set height [expr {max(60 * [$block getDbUnitsPerMicron], round($area / $fill / ($x1 - $x0)))}]
   if {$top eq ""} {
@@ -59,7 +97,7 @@ foreach {name pattern fill x0 x1 top} [list \
   foreach inst $registers {
     $group addInst $inst
   }
-  puts [format "%s registers: %d in %.1f x %.1f um at %.1f %.1f" $name [llength $registers] \
+  puts [format "%s registers and their cone: %d cells in %.1f x %.1f um at %.1f %.1f" $name [llength $registers] \
     [expr {($x1 - $x0) / 1000.0}] [expr {$height / 1000.0}] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]]
 }
 
