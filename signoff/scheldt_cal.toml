@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+synth = "build/synth"
 
 [files]
-synth = "build/synth/scheldt_cal.v"
+synth = "$synth/scheldt_cal.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
 
