@@ -171,9 +171,12 @@ named by their plusargs (``test=workload`` and so on).
      - The FIFO holds sixteen words with 5-bit Gray pointers.
      - ``test=workload`` and ``test=gaps`` at the default ``FIFO_START``
    * - R-7
-     - Found by reasoning: an overflow in the last few cycles of a capture
+     - Raised by reasoning: an overflow in the last few cycles of a capture
        window reaches the capture only after the window has closed, so the
-       bank can be marked complete with a misaligned tail.
-     - Moderate
-     - None yet; listed as open.
-     - Not covered
+       bank could be marked complete with a misaligned tail.
+     - None
+     - No fault. A write is dropped only into a full FIFO, so the first
+       word that the drop misaligns leaves the FIFO about sixteen cycles
+       later, while the overflow flag crosses in four. A window that closes
+       before the flag arrives holds only aligned words.
+     - Not covered by a test; the reasoning stands alone

@@ -1,5 +1,5 @@
 module cal_clock_delay #(
-  parameter int STAGES = 4
+  parameter int STAGES = 2
 ) (
   input  logic clock_in,
   output logic clock_out

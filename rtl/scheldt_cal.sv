@@ -34,7 +34,7 @@ module scheldt_cal #(
   logic obs_clock;
   logic ring_clock;
 
-  cal_clock_delay #(.STAGES(4)) u_scan_delay (
+  cal_clock_delay #(.STAGES(2)) u_scan_delay (
     .clock_in  (clk_scan),
     .clock_out (scan_clock_delayed)
   );
