@@ -898,6 +898,10 @@ module scheldt_cal_tb;
     foreach (addresses[i]) ring_queue(OP_WRITE, 0, addresses[i], values[i]);
     ring_run();
     log_ring_writes();
+    if (update_open) fail("bench: trim-state writes overlapped an update");
+    foreach (addresses[i]) begin
+      if (addresses[i] >= ADDRESS_TRIM_STATE && ring_items[i].reply[45]) model.state[addresses[i] - ADDRESS_TRIM_STATE] = values[i];
+    end
   endtask
 
   int read_addresses [$];
@@ -1751,6 +1755,19 @@ module scheldt_cal_tb;
       ring_write(ADDRESS_STATUS, CAPTURE_ABORTED);
     end
     expect_sticky(0, CAPTURE_ABORTED | ALIGNMENT_LOST, "after the aborts");
+
+    // integrators at both ends of their range saturate
+    for (int half = 0; half < 2; half++) begin
+      int addresses [$];
+      int values [$];
+      for (int k = 0; k < 4; k++) begin
+        addresses.push_back(ADDRESS_TRIM_STATE + (half == 0 ? 20 : 84) + k);
+        values.push_back(half == 0 ? 32'h8000_0000 + k : 32'h7FFF_FFFF - k);
+      end
+      wait_until_cycle(window_end(next_window(core_cycle - PERIOD)) + 150);
+      ring_write_many(addresses, values);
+    end
+    wait_updates(2, 8 * PERIOD * passes);
   endtask
 
   // a ring frame whose command must not be seen, sent bit by bit with no reply expected
@@ -1873,6 +1890,27 @@ module scheldt_cal_tb;
       wait_core(140 + rng.below(8));
       read_expect(ADDRESS_CHIP_PHASE, 0, $sformatf("CHIP_PHASE after all resets at offset %0d", offset));
       read_expect(ADDRESS_STATUS, INIT_DONE, "STATUS after all resets", ~ALIGNMENT_LOST);
+    end
+
+    // ring reset alone in every cycle of a write's crossing: the write is dropped or completes
+    chip_phase = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      int value;
+      longint accept;
+      int written = 32'h200 + offset;
+      longint last_bit;
+      ring_transmit_raw({2'(OP_WRITE), 6'd0, 8'(ADDRESS_CHIP_PHASE), 32'(written)}, 48);
+      last_bit = core_cycle;
+      wait_until_cycle(last_bit + offset);
+      pulse_reset(2, RESET_NS);
+      ring_reset_bookkeeping();
+      ring_replies.delete();
+      ring_reply_start.delete();
+      ring_read(ADDRESS_CHIP_PHASE, value, accept);
+      if (value != written && value != chip_phase) begin
+        fail($sformatf("CHIP_PHASE reads %h after a ring reset cut the write of %h over %h", value, written, chip_phase));
+      end
+      chip_phase = value;
     end
 
     // all resets together while the FIFO primes
