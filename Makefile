@@ -20,10 +20,11 @@ $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 LIBERTY_FILES := $(SLOW_LIB) $(MACRO_FLOW_LIBS)
 FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FAST_LIBERTY_FILES := $(FAST_LIB) $(MACRO_FLOW_LIBS)
+TT_LIBERTY_FILES := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_FLOW_LIBS)
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_FLOW_LEFS)
 FLOW_ENV = FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(LIBERTY_FILES)" FAST_LIBERTY_FILES="$(FAST_LIBERTY_FILES)" \
-    LEF_FILES="$(LEF_FILES)"
+    TT_LIBERTY_FILES="$(TT_LIBERTY_FILES)" LEF_FILES="$(LEF_FILES)"
 
 .PHONY: all floorplan global_place place clock_estimate check check-bad-input picture flow-ci flow-force
 .PHONY: clock_tree repair global_route detail_route eco finish gds route
@@ -62,7 +63,7 @@ $(FLOW)/04_detail_place.md5: flow-force $(FLOW)/03_global_place.md5
 $(FLOW)/05_clock_estimate.md5: flow-force $(FLOW)/04_detail_place.md5
 	@$(STAGE_SUM) flow/05_clock_estimate.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/04_detail_place.md5
 
-ROUTE_SUM = $(STAGE_SUM) flow/timing.tcl
+ROUTE_SUM = $(STAGE_SUM) flow/timing.tcl flow/clock.tcl $(TT_LIBERTY_FILES)
 
 $(FLOW)/06_clock_tree.md5: flow-force $(FLOW)/04_detail_place.md5
 	@$(ROUTE_SUM) flow/06_clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/04_detail_place.md5
@@ -163,9 +164,8 @@ flow-ci: $(FLOW)/03_global_place.odb
 
 # own checks: the clock trees after each build, and the routed design
 CHECK_DIR := $(FLOW)/checks
-TT_LIBERTY_FILES := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_FLOW_LIBS)
 NOMINAL_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-CHECK_ENV = $(FLOW_ENV) CHECK_DIR=$(CHECK_DIR) TT_LIBERTY_FILES="$(TT_LIBERTY_FILES)" RULES_FILE=$(NOMINAL_RULES)
+CHECK_ENV = $(FLOW_ENV) CHECK_DIR=$(CHECK_DIR) RULES_FILE=$(NOMINAL_RULES)
 ROUTED_ENV = CHECK_ODB=$(FLOW)/10_eco.odb SPEF_SLOW=$(FLOW)/10_eco.slow.spef SPEF_FAST=$(FLOW)/10_eco.fast.spef
 
 # run_check NAME SCRIPT ENV: the script's own lines, its log kept, its status passed on
@@ -252,3 +252,5 @@ sim-checks-bad-input: $(SIM_NETLIST)
 	        echo "$$script passed a bad input, see $(SIM_BAD)/$$name.txt" >&2; exit 1; fi; \
 	    echo "== $$name: failed as it should"; grep -E '^FAIL|^unknown|FAIL$$' $(SIM_BAD)/$$name.txt | head -n 4; \
 	done
+
+include flow/handoff.mk

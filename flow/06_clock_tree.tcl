@@ -258,9 +258,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 
-# the tree builder below the taps and gates only
+# the tree builder below the taps and gates only; 0.2 ns at the slow corner keeps
+# most register clock pins under 150 ps at the typical one, and the dense obs
+# registers need 0.15
 set tree_nets {}
-foreach inst [concat $taps $obs_mux $ring_mux] {
+foreach inst $taps {
   lappend tree_nets [[[$inst findITerm X] getNet] getName]
 }
 foreach gate $gates {
@@ -269,7 +271,10 @@ foreach gate $gates {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -max_slew 0.25
+  -max_slew 0.2
+clock_tree_synthesis -clk_nets [lmap mux [list $obs_mux $ring_mux] {[[$mux findITerm X] getNet] getName}] \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_slew 0.15
 detailed_placement
 check_placement
 
@@ -279,34 +284,42 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 estimate_parasitics -placement
 
 # early taps and gates wait behind pad buffers until every branch ends within
-# reach of the latest one at the slow corner
+# reach of the latest one at the slow corner; then the macro clock pins, which
+# no tap below them could delay
 set pad_delay 0.25
-for {set round 0} {$round < 3} {incr round} {
-  set latency [dict create]
-  foreach driver [concat $taps $gates] {
-    dict set latency $driver [latest $driver]
-    if {$round == 0} {
-      lassign [$driver getLocation] x y
-      puts [format "branch %-42s at %7.1f %7.1f  %.3f ns" [$driver getName] [um $x] [um $y] [dict get $latency $driver]]
-    }
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latency]]
+proc pad_early {branches target} {
   set added 0
-  dict for {driver value} $latency {
-    set count [expr {int(($target - $value) / $pad_delay)}]
-    if {$count < 1} {
-      continue
+  foreach branch $branches {
+    lassign $branch iterm value
+    set count [expr {int(($target - $value) / $::pad_delay)}]
+    if {$count > 0} {
+      pad_before $iterm $count
+      incr added $count
     }
-    pad_before [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count
-    incr added $count
   }
-  puts [format "pad round %d: latest branch %.3f ns, earliest %.3f ns, %d pads added" $round $target \
-    [tcl::mathfunc::min {*}[dict values $latency]] $added]
-  if {$added == 0} {
-    break
+  return $added
+}
+
+foreach kind {drivers macros} {
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [driver_latencies [concat $taps $gates]]
+    set macros [macro_latencies]
+    set values [lmap branch [concat $drivers $macros] {lindex $branch 1}]
+    set target [tcl::mathfunc::max {*}$values]
+    if {$round == 0 && $kind eq "drivers"} {
+      foreach branch [concat $drivers $macros] {
+        puts [format "branch %-48s %.3f ns" [pin_name [lindex $branch 0]] [lindex $branch 1]]
+      }
+    }
+    set added [pad_early [set $kind] $target]
+    puts [format "%s round %d: latest branch %.3f ns, earliest %.3f ns, %d pads added" $kind $round $target \
+      [tcl::mathfunc::min {*}$values] $added]
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  detailed_placement
-  estimate_parasitics -placement
 }
 
 # shift mode: the clk_scan path to the earlier side, the clk_core mux or the obs

@@ -10,9 +10,36 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_slack "after the tree"
 
+# a buffer at every input port that meets logic, beside its pin; clk_scan has its
+# repeaters already
+set block [ord::get_db_block]
+set buffered 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {__(buf|clkbuf|inv|clkinv)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / 1000.0}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / 1000.0}]
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr buffered
+}
+puts "$buffered input ports buffered"
+
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 report_slack "after setup"
+
+# setup repair may size the buffers of constant nets down
+without_constants {repair_design}
 
 # the margin is for the typical corner, which no scene here times: at 0.1 ns a
 # port path missed hold there by 10 ps

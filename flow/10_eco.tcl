@@ -3,17 +3,19 @@ source flow/timing.tcl
 source flow/clock.tcl
 
 set_thread_count 8
+read_typical_libraries
 read_db $flow_dir/09_detail_route.odb
 set ::clock_tree_built 1
 read_corner_constraints
 bar_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
-read_extracted $flow_dir/09_detail_route
+add_typical_scenes
+extracted_scenes $flow_dir/10_eco_routed
 report_slack "routed"
 
 proc worst {kind} {
-  return [tcl::mathfunc::min {*}[lmap scene {func_slow func_fast shift_slow shift_fast} {scene_slack $scene $kind}]]
+  return [tcl::mathfunc::min {*}[lmap scene [all_scenes] {scene_slack $scene $kind}]]
 }
 
 proc limit_violations {} {
@@ -21,15 +23,19 @@ proc limit_violations {} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
+proc all_limit_violations {} {
+  return [expr {[limit_violations] + [without_constants {limit_violations}]}]
+}
+
 # the eco acts on ends below these slacks
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.0}]
 set setup [worst setup]
 set hold [worst hold]
-set limits [limit_violations]
+set limits [all_limit_violations]
 puts [format "before the eco: setup %.3f ns, hold %.3f ns, %d limit violations" $setup $hold $limits]
 
-# the clock branches again on the routed wires: an early tap or gate, and the
+# the clock branches again on the routed wires: an early tap, gate or macro, and the
 # earlier side of the shift-mode trees, get pad buffers as in the tree stage
 set pad_delay 0.25
 set branches {}
@@ -38,19 +44,33 @@ foreach inst [$block getInsts] {
     lappend branches $inst
   }
 }
-set latency [dict create]
-foreach branch $branches {
-  dict set latency $branch [latest $branch]
-}
-set target [tcl::mathfunc::max {*}[dict values $latency]]
+set drivers [driver_latencies $branches]
+set macros [macro_latencies]
+set values [lmap branch [concat $drivers $macros] {lindex $branch 1}]
+set target [tcl::mathfunc::max {*}$values]
 set edits {}
-dict for {branch value} $latency {
+set below [dict create]
+foreach branch $drivers driver $branches {
+  lassign $branch iterm value
   set count [expr {int(($target - $value) / $pad_delay)}]
   if {$count > 0} {
-    lappend edits [list [$branch findITerm [expr {[$branch findITerm CLK] ne "NULL" ? "CLK" : "A"}]] $count]
+    lappend edits [list $iterm $count]
+    foreach leaf [leaves $driver [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] {
+      dict set below [pin_name $leaf] $count
+    }
   }
 }
-puts [format "routed branches: latest %.3f ns, earliest %.3f ns, %d to pad" $target [tcl::mathfunc::min {*}[dict values $latency]] [llength $edits]]
+
+# a macro pin below a padded tap moves with it
+foreach branch $macros {
+  lassign $branch iterm value
+  set moved [expr {[dict exists $below [pin_name $iterm]] ? [dict get $below [pin_name $iterm]] : 0}]
+  set count [expr {int(($target - $value - $moved * $pad_delay) / $pad_delay)}]
+  if {$count > 0} {
+    lappend edits [list $iterm $count]
+  }
+}
+puts [format "routed branches: latest %.3f ns, earliest %.3f ns, %d to pad" $target [tcl::mathfunc::min {*}$values] [llength $edits]]
 
 set core_mux [find_inst {^u_core_clock_mux[./]u_cell$}]
 set obs_mux [find_inst {^u_obs_clock_mux[./]u_cell$}]
@@ -91,6 +111,7 @@ if {$setup < $setup_target || $hold < $hold_target || $limits > 0 || [llength $e
     set_dont_touch [$pad getName]
   }
   repair_design
+  without_constants {repair_design}
   repair_timing -setup -setup_margin [expr {max($setup_target, 0.0) + 0.05}]
   repair_timing -hold -hold_margin [expr {max($hold_target, 0.0) + 0.05}]
 
@@ -142,4 +163,4 @@ write_db $flow_dir/10_eco.odb
 
 extracted_scenes $flow_dir/10_eco
 report_slack "after the eco"
-puts [format "after the eco: %d limit violations" [limit_violations]]
+puts [format "after the eco: %d limit violations" [all_limit_violations]]

@@ -98,9 +98,9 @@ proc latest {driver} {
 
 # pad buffers in front of a clock pin, placed beside its cell
 proc pad_before {iterm count {prefix clock_pad}} {
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [center $iterm] x y
   for {set i 0} {$i < $count} {incr i} {
-    set pad [clock_cell sky130_fd_sc_hd__clkbuf_4 ${prefix}_[incr ::pads] [um $x] [um $y]]
+    set pad [clock_cell sky130_fd_sc_hd__clkbuf_4 ${prefix}_[incr ::pads] $x $y]
     [$pad findITerm A] connect [$iterm getNet]
     drive $pad [list $iterm]
     lappend ::pad_cells $pad
@@ -118,4 +118,30 @@ proc mean_arrival {iterms scene} {
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+# the input of each clk_core tap and clock gate, with the latest arrival below it
+# at the slow corner, and each macro clock pin with its own
+proc driver_latencies {drivers} {
+  return [lmap driver $drivers {list [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]] [latest $driver]}]
+}
+
+proc macro_latencies {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^clk[0-9]+$} $pin]} {
+        lappend found [list $iterm [arrival [get_pins "[$inst getName]/$pin"] func_slow]]
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

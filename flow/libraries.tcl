@@ -47,6 +47,25 @@ proc read_corner_constraints {} {
   }
   set_mode func
   source $::platform/setRC.tcl
+  set ::corners {slow fast}
+}
+
+# the typical corner too, for hold on the routed design; its libraries are read
+# before any scene is defined
+proc read_typical_libraries {} {
+  foreach lib $::env(TT_LIBERTY_FILES) {
+    if {$lib ni [concat $::liberty_files $::fast_liberty_files]} {
+      read_liberty $lib
+    }
+  }
+}
+
+proc add_typical_scenes {} {
+  foreach mode {func shift} {
+    define_scene ${mode}_typical -mode $mode -liberty $::env(TT_LIBERTY_FILES)
+  }
+  set_mode func
+  lappend ::corners typical
 }
 
 # flip-flop master to its scan twin of the same drive, or empty
