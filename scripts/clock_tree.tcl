@@ -35,53 +35,10 @@ if {[info exists ::env(SPEF_SLOW)]} {
   estimate_parasitics -placement
 }
 
-# sinks: register clock pins and macro clock pins, but not clock gates, with the
-# functional clock that reaches each one
+source scripts/clock_sinks.tcl
 set block [ord::get_db_block]
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match *sdlclkp* [get_property [get_property $pin instance] ref_name]]} {
-    continue
-  }
-  lappend sinks $pin
-}
-set macro_pins 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^clk[0-9]+$} [[$iterm getMTerm] getName]]} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {$pin ni $sinks} {
-          lappend sinks $pin
-        }
-        incr macro_pins
-      }
-    }
-  }
-}
-if {[llength $sinks] == 0 || $macro_pins == 0} {
-  puts "FAIL  found [llength $sinks] clock sinks and $macro_pins macro clock pins"
-  exit 1
-}
-set domain [dict create]
-foreach pin $sinks {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    puts "FAIL  [get_full_name $pin] is reached by [llength $clocks] functional clocks"
-    exit 1
-  }
-  dict set domain $pin [get_property [lindex $clocks 0] full_name]
-}
-
-# late arrival of the rising clock edge in a scene
-proc arrival {pin scene} {
-  sta::with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    puts "FAIL  no rising clock arrival at [get_full_name $pin] in $scene"
-    exit 1
-  }
-  return $late
-}
+set domain [clock_sinks]
+set sinks [dict keys $domain]
 
 # clk_core insertion at the slow corner by sink class
 set classes [dict create registers {} macros {}]
@@ -89,9 +46,7 @@ foreach pin $sinks {
   if {[dict get $domain $pin] ne "clk_core"} {
     continue
   }
-  set inst [sta::sta_to_db_inst [get_property $pin instance]]
-  set class [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
-  dict lappend classes $class [arrival $pin func_slow]
+  dict lappend classes [sink_class $pin] [arrival $pin func_slow]
 }
 dict for {class values} $classes {
   if {[llength $values] == 0} {
