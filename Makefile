@@ -254,3 +254,4 @@ sim-checks-bad-input: $(SIM_NETLIST)
 	done
 
 include flow/handoff.mk
+include project.mk
