@@ -60,6 +60,10 @@ module scheldt_cal_tb;
 
   scheldt_cal dut (.*);
 
+  // in shift mode clk_scan clocks every domain
+  wire core_clock = test_mode ? clk_scan : clk_core;
+  wire ring_clock = test_mode ? clk_scan : clk_ring;
+
   // settings
   string test = "workload";
   string cases = "tests/cases";
@@ -401,7 +405,7 @@ module scheldt_cal_tb;
   end
 
   // reference and trim_ready change at the falling edge
-  always @(negedge clk_core) begin
+  always @(negedge core_clock) begin
     longint next_cycle = core_cycle + 1;
     negedge_dither = dither_chip;
     negedge_valid = trim_valid;
@@ -455,7 +459,7 @@ module scheldt_cal_tb;
   end
 
   // core side monitor
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     core_cycle++;
     model.reference[int'(core_cycle) & HISTORY_MASK] = {ref_valid, ref_data};
     dither_history[int'(core_cycle) & HISTORY_MASK] = dither_chip;
@@ -711,7 +715,7 @@ module scheldt_cal_tb;
   endfunction
 
   // ring monitor
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clock) begin
     ring_cycle++;
     if (!rst_ring_n) begin
       if (ring_frame_out !== 1'b0 || ring_data_out !== 1'b0) fail("ring outputs are not low during a ring reset");
@@ -735,11 +739,11 @@ module scheldt_cal_tb;
 
   task automatic ring_transmit(input bit [47:0] frame, output longint last_edge, output longint accept);
     for (int i = 47; i >= 0; i--) begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       ring_frame_in = 1'b1;
       ring_data_in = frame[i];
     end
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_frame_in = 1'b0;
     ring_data_in = 1'b0;
     last_edge = ring_cycle;
@@ -761,7 +765,7 @@ module scheldt_cal_tb;
       int waited = 0;
       longint start;
       while (ring_replies.size() == 0 && waited < 200) begin
-        @(posedge clk_ring);
+        @(posedge ring_clock);
         waited++;
       end
       if (ring_replies.size() == 0) begin
@@ -974,11 +978,11 @@ module scheldt_cal_tb;
 
   // waits
   task automatic wait_core(longint count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_clock);
   endtask
 
   task automatic wait_until_cycle(longint cycle);
-    while (core_cycle < cycle) @(posedge clk_core);
+    while (core_cycle < cycle) @(posedge core_clock);
   endtask
 
   task automatic wait_init_done();
@@ -994,20 +998,20 @@ module scheldt_cal_tb;
   task automatic wait_updates(int count, int limit_cycles);
     int target = updates_done + count;
     longint deadline = core_cycle + limit_cycles;
-    while (updates_done < target && core_cycle < deadline) @(posedge clk_core);
+    while (updates_done < target && core_cycle < deadline) @(posedge core_clock);
     if (updates_done < target) fail($sformatf("only %0d of %0d trim updates arrived", updates_done - target + count, count));
   endtask
 
   // until the update of a window after the given one has been checked
   task automatic wait_window_update(longint window);
     longint deadline = core_cycle + 12 * PERIOD * passes;
-    while (last_window <= window && core_cycle < deadline) @(posedge clk_core);
+    while (last_window <= window && core_cycle < deadline) @(posedge core_clock);
     if (last_window <= window) fail($sformatf("no trim update from a window after %0d", window));
   endtask
 
   task automatic wait_position(int position);
     longint deadline = core_cycle + 20000;
-    while (!(update_open && update_position >= position) && core_cycle < deadline) @(posedge clk_core);
+    while (!(update_open && update_position >= position) && core_cycle < deadline) @(posedge core_clock);
     if (core_cycle >= deadline) fail("no trim update started");
   endtask
 
@@ -1361,7 +1365,7 @@ module scheldt_cal_tb;
         finish_bench();
       end
     join_none
-    if (!(test inside {"workload", "stalls", "gaps", "aborts", "resets", "latency", "registers"})) begin
+    if (!(test inside {"workload", "stalls", "gaps", "aborts", "resets", "latency", "registers", "shift"})) begin
       fatal({"unknown test ", test});
     end
     test_started = 1;
@@ -1416,6 +1420,14 @@ module scheldt_cal_tb;
     wait (test_started);
     if (test == "latency") begin
       run_latency();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "shift") begin
+      run_shift();
       test_finished = 1;
     end
   end
@@ -1773,12 +1785,12 @@ module scheldt_cal_tb;
   // a ring frame whose command must not be seen, sent bit by bit with no reply expected
   task automatic ring_transmit_raw(bit [47:0] frame, int bits, bit hold = 0);
     for (int i = 47; i >= 48 - bits; i--) begin
-      @(negedge clk_ring);
+      @(negedge ring_clock);
       ring_frame_in = 1'b1;
       ring_data_in = frame[i];
     end
     if (hold) return;
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_frame_in = 1'b0;
     ring_data_in = 1'b0;
   endtask
@@ -1804,14 +1816,14 @@ module scheldt_cal_tb;
     // ring reset in the middle of a frame, and a frame in the first cycle after it
     ring_read(ADDRESS_CHIP_PHASE, chip_phase, accept);
     ring_transmit_raw({2'(OP_WRITE), 6'd0, 8'(ADDRESS_CHIP_PHASE), 32'h0000_0155}, 20, 1);
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     rst_ring_n = 0;
-    @(negedge clk_ring);
+    @(negedge ring_clock);
     ring_frame_in = 1'b0;
     ring_data_in = 1'b0;
     #(RESET_NS);
-    @(posedge clk_ring);
+    @(posedge ring_clock);
     #1;
     rst_ring_n = 1;
     ring_reset_bookkeeping();
@@ -1856,7 +1868,7 @@ module scheldt_cal_tb;
           ring_run();
         end
         begin
-          repeat (45) @(negedge clk_ring);
+          repeat (45) @(negedge ring_clock);
           pulse_reset(0, 4 * RESET_NS);
         end
       join
@@ -2045,7 +2057,7 @@ module scheldt_cal_tb;
         ring_run();
       end
       begin
-        repeat (44) @(negedge clk_ring);
+        repeat (44) @(negedge ring_clock);
         pulse_reset(0, 3 * RESET_NS);
       end
     join
@@ -2061,7 +2073,7 @@ module scheldt_cal_tb;
     fork
       ring_read(ADDRESS_STATUS, value, accept);
       begin
-        repeat (20) @(negedge clk_ring);
+        repeat (20) @(negedge ring_clock);
         pulse_reset(0, RESET_NS);
       end
     join
@@ -2071,6 +2083,53 @@ module scheldt_cal_tb;
     for (int k = 0; k < 128; k++) addresses.push_back(ADDRESS_TRIM_STATE + k);
     ring_read_many(addresses, values, accepts);
     foreach (values[k]) if (values[k] != 0) fail($sformatf("trim state %0d reads %h after initialization", k, values[k]));
+  endtask
+
+  // shift mode: clk_scan clocks every domain and the reset ports act directly
+  task automatic run_shift();
+    int values [$];
+    longint accepts [$];
+    int addresses [$];
+    power_up();
+    rst_core_n = 0;
+    rst_obs_n = 0;
+    rst_ring_n = 0;
+    #(RESET_NS);
+    test_mode = 1;
+    scan_en = 1;
+    fork
+      forever begin
+        #(20.0);
+        clk_scan = ~clk_scan;
+      end
+    join_none
+    #(RESET_NS);
+    @(negedge clk_scan);
+    rst_ring_n = 1;
+    rst_obs_n = 1;
+    rst_core_n = 1;
+    ring_reset_bookkeeping();
+    wait_core(2 * PERIOD + 40);
+    wait_init_done();
+
+    // the ring stage and the register crossing run on clk_scan
+    ring_items.delete();
+    ring_queue(OP_WRITE, 2, ADDRESS_GAIN, 32'h0000_1111);
+    ring_queue(OP_EMPTY, 0, 8'h33, 32'h1234_5678);
+    ring_run();
+    ring_write(ADDRESS_CHIP_PHASE, 32'h0000_0155);
+    read_expect(ADDRESS_CHIP_PHASE, 32'h0000_0155, "CHIP_PHASE in shift mode");
+
+    // a core reset in shift mode acts without its synchronizer
+    @(negedge clk_scan);
+    rst_core_n = 0;
+    #1;
+    if (dither_chip !== '0) fail("dither_chip did not clear at once on a core reset in shift mode");
+    #(RESET_NS);
+    @(negedge clk_scan);
+    rst_core_n = 1;
+    wait_core(PERIOD + 20);
+    read_expect(ADDRESS_CHIP_PHASE, 0, "CHIP_PHASE after a core reset in shift mode");
   endtask
 
 endmodule
