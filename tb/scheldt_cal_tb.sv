@@ -1645,6 +1645,39 @@ module scheldt_cal_tb;
     values = '{PLANT_GAIN + 37, PLANT_OFFSET - 29};
     ring_write_many(addresses, values);
     wait_updates(2, 8 * PERIOD * passes);
+
+    // with trim_ready high a trim-state read waits for the end of the update, which runs on unbroken
+    begin
+      longint window = next_window(core_cycle + 400);
+      longint arrival = window_end(window) + 16 + 40;
+      trim_read_t read_entry;
+      int trim = port_index(100);
+      wait_until_cycle(arrival - longint'(49.0 * ring_period / core_period));
+      read_entry.trim = trim;
+      read_entry.value = 0;
+      read_entry.after_update = 1;
+      read_entry.has_value = 0;
+      read_entry.has_expected = 0;
+      read_entry.expected = 0;
+      update_reads.push_back(read_entry);
+      ring_items.delete();
+      ring_queue(OP_READ, 0, ADDRESS_TRIM_STATE + trim, 0);
+      ring_queue(OP_WRITE, 0, ADDRESS_SPARE, 0);
+      ring_run();
+      begin
+        longint first = update_first_transfers[update_first_transfers.size() - 1];
+        if (ring_items[0].accept < first || ring_items[0].accept > first + 120) begin
+          fail($sformatf("bench: trim-state read landed at %0d, outside the update from %0d", ring_items[0].accept, first));
+        end
+      end
+      foreach (resolved_reads[j]) begin
+        if (resolved_reads[j].trim == trim) begin
+          resolved_reads[j].value = int'(ring_items[1].reply[31:0]);
+          resolved_reads[j].has_value = 1;
+        end
+      end
+      check_pending_reads();
+    end
     wait_position(40);
     ready_low_from = core_cycle + 1;
     ready_low_until = core_cycle + 2;
