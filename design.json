@@ -6,14 +6,14 @@
     {"port": "clk_core", "period_ns": 12.698, "target_ns": 12.698},
     {"port": "clk_obs", "period_ns": 12.698, "target_ns": 12.698},
     {"port": "clk_ring", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 40.0}
+    {"port": "clk_scan", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
     {"port": "rst_obs_n", "active": "low", "sync": false},
     {"port": "rst_ring_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "scheldt_cal_tb", "files": ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/scheldt_cal_tb_pkg.sv", "tb/scheldt_cal_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=gaps +seed=3", "+test=aborts +seed=4", "+test=resets +seed=5", "+test=latency +seed=1", "+test=latency +seed=2", "+test=registers +seed=7"]},
+  "bench": {"top": "scheldt_cal_tb", "files": ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/scheldt_cal_tb_pkg.sv", "tb/scheldt_cal_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=gaps +seed=3", "+test=aborts +seed=4", "+test=resets +seed=5", "+test=latency +seed=1", "+test=latency +seed=2", "+test=registers +seed=7", "+test=shift +seed=8"]},
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
