@@ -1,4 +1,4 @@
-.PHONY: ci signoff signoff-run model-test cases
+.PHONY: ci signoff signoff-run model-test cases layout-picture
 
 # landing checks, as CI runs them
 ci:
@@ -23,3 +23,9 @@ signoff: route
 
 signoff-run:
 	signoff run signoff/scheldt_cal.toml -D flow=$(FLOW) -D synth=$(SYNTH_DIR) -j 8 --out build/signoff/scheldt_cal
+
+# the routed layout picture that the README shows (committed as doc/layout.png)
+layout-picture: $(FLOW)/final.def
+	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW)/routed.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(FLOW)/routed_picture.log 2>&1
+	cp $(FLOW)/routed.png doc/layout.png

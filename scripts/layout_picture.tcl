@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -resolution 2.5 $::env(PICTURE_PNG)
+set resolution 2.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
   error "no picture written"
 }
