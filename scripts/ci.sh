@@ -29,7 +29,7 @@ verdict() {
 }
 
 function_group() {
-    signoff run signoff/scheldt_cal.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+    signoff run signoff/scheldt_cal.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 }
 
 early() {
