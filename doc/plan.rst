@@ -550,12 +550,21 @@ banks at the east end of both rows:
    * - South row, R0 (read port faces north)
      - RD0, RD1
      - CA0, CA1
-   * - South channel
-     - Reference write, FIFO at the obs pins, capture datapath
-     - Bank A write
+   * - Channel between the two groups
+     - FIFO and obs registers at its south end, ring registers at its north
+       end
+     -
 
 Both banks' read ports face the lane array, so the broadcast stays inside the
-band. Macros are at least 60 um apart and 150 um from the west edge, so that
+band. The macros stand flush with the core's north and south edges, because a
+row shorter than 14 um beside a macro gets no tap, so their write ports face
+the die edge and are reached through the 60 um channels between macros, the
+187 um channel between the two groups and the margin of about 40 um between
+core and die. The obs, ring and scan pins stand at the two ends of the
+channel between the groups. The obs registers and the FIFO's read logic are
+held in a placement region at its south end and the ring registers in a strip
+near its north end, so that their trees stay short and only the FIFO's read
+word crosses the channel. Macros are at least 60 um apart and 150 um from the west edge, so that
 the 197 front-end pins reach the core. The north row is 2 x 479.78 +
 2 x 683.1 + 3 x 60 + 150 = 2,656 um long, which fits the core width. The
 west-edge pins run, from south to north, reference, clk_core at mid-height,
@@ -570,11 +579,15 @@ Clock tree
 ----------
 
 clk_core enters at mid-height on the west edge and passes its mux beside the
-pin. A placed trunk of strong clock buffers runs east along the middle band
-and feeds taps in the lane array, the west-edge registers and the trim
-update, and two or three taps along each of the south and north channels,
-since one tap cannot span a channel. The tree builder works below the taps
-only. Macro clock pins are leaves of the same tree as the registers that
+pin. A root buffer beside the mux drives about twenty placed line buffers,
+each of which drives one line east along the middle band to one or two taps:
+the west-edge registers, the trim update, three columns along the north
+channel, the middle of the band, the lane array and the south channel. A
+single trunk with taps hanging off it loaded each stage with up to 0.43 pF
+and reached 5.9 ns, so every line has its own buffer at the root. The tree
+builder works below the taps only. Clock gates whose registers spread over
+more than 500 um are copied by location, since one capture gate alone put
+1.5 ns of tree below itself. Macro clock pins are leaves of the same tree as the registers that
 exchange data with them.
 
 The insertion limit is 3.5 ns at the slow corner, to match the front end's
