@@ -284,4 +284,6 @@ failing on a fast view replaced by the slow one and on a missing LEF.
 
 Not checked: the views against the block's flat timing at the top level, the
 LEF and GDS in a top-level run, the IR drop, and the capture of a scan
-pattern.
+pattern. The block is one flat level, so the flat-timing script that a
+hierarchy of partitions needs does not apply to it; flat timing across the
+block's boundary is the top level's work.
