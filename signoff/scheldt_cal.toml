@@ -39,8 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and chains are added by the layout flow after the floorplan and the first global placement"
 
-[power]
-workload = "test=workload"
 
 # crossings
 [[crossing]]

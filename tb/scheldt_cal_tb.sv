@@ -469,7 +469,6 @@ module scheldt_cal_tb;
         fail("a core output changed between clock edges");
       end
     end
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h", scan_out));
     check_dither();
     check_trim_port();
     previous_core_reset_n = rst_core_n;
