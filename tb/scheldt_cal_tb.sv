@@ -2117,7 +2117,8 @@ module scheldt_cal_tb;
     foreach (values[k]) if (values[k] != 0) fail($sformatf("trim state %0d reads %h after initialization", k, values[k]));
   endtask
 
-  // shift mode: clk_scan clocks every domain and the reset ports act directly
+  // test mode: clk_scan clocks every domain and the reset ports act directly;
+  // scan_en stays low, since the netlists' scan flip-flops would shift
   task automatic run_shift();
     int values [$];
     longint accepts [$];
@@ -2128,7 +2129,6 @@ module scheldt_cal_tb;
     rst_ring_n = 0;
     #(RESET_NS);
     test_mode = 1;
-    scan_en = 1;
     fork
       forever begin
         #(20.0);
