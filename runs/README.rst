@@ -1,0 +1,80 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner (ss, 100 C, 1.60 V) unless the row says otherwise; hold is
+the worst over both modes at the slow and fast corners. Cell area is the
+standard cells without taps and fill. ``runs/signoff.csv`` holds the figures
+of the whole sign-off run that the sign-off command's ``record`` check
+compares against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Design (commit)
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 00_trial_synthesis
+     - RTL 20da951, 16 and 21 lanes
+     - synthesis
+     - +0.003 (synthesis estimate)
+     - 0
+     - not timed
+     - none
+     - not run
+     - 307,077 (21 lanes)
+   * - 01_placement
+     - RTL 20da951
+     - detailed placement, trial tree
+     - +1.54 (ideal clocks)
+     - 0
+     - not timed
+     - 0.099 (global placement)
+     - not run
+     - 413,547
+   * - 02_route
+     - RTL 53f02ea, flow 97876a5
+     - routed, GDS
+     - +1.66 (sign-off)
+     - 0
+     - +0.13
+     - 0
+     - 0 router markers
+     - 377,861 (own utilization script)
+   * - 04_signoff, first run
+     - routed design of 23:16 (RTL 20da951 and later)
+     - whole sign-off run
+     - +1.09
+     - 0
+     - +0.054
+     - 0
+     - GDS stale, not judged
+     - 462,040
+   * - 04_signoff, second run
+     - layout of a385c98 (RTL frozen at da22506), checks of 4fb7853
+     - whole sign-off run
+     - +1.66
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 466,016
+   * - 04_signoff, third run
+     - layout of a385c98, checks of b9d5491
+     - whole sign-off run
+     - +1.66
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 466,016
+
+The RTL was frozen at commit da22506, after the first whole sign-off run of
+the routed design. A later RTL change needs a reason from a report, a review
+or a failing test.
