@@ -37,7 +37,7 @@ so their paths, power and IR drop are estimates.
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off |
 | Logic cells | about 36,000 planned | 32,678 synthesized | sign-off |
-| Scan chains | 8, one clock each | 8 chains of 1,266, 1,267, 432 and 234 cells, all shift clean | own script |
+| Scan chains | 8, one clock each | chains 0 to 4 of 1,266 cells, 5 of 1,267, 6 of 432, 7 of 234, all shift clean | own script |
 | Control outputs after reset | never unknown | none unknown, RTL and netlist | own script |
 
 ## Status
