@@ -100,9 +100,9 @@ Each clock has a built and routed tree inside the block. The table gives
 the insertion from each clock pin to the sinks with an ideal edge at the
 pin, as the late arrival with the block's 5% derate and the parasitics
 extracted at each corner (maximum RC rules at ss, nominal at tt, minimum at
-ff). It was measured on the routed design of the run record *First routed
-design*, whose netlist was synthesized at commit a9a9f2d and laid out by the
-flow of commit 6308a08, with the hand-off target of commit fa3852e.
+ff). It was measured by ``make handoff`` on the signed-off layout of
+commit a385c98 (RTL frozen at commit da22506); the working layout of the run
+record *First routed design* gave the same figures.
 
 .. list-table::
    :header-rows: 1
