@@ -139,12 +139,17 @@ load_ff = 20
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 3.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 3.0
 
-# throughput: P x 512 cycles per despread block, planned 16 lanes
+# throughput: ceil(63 / 21) = 3 passes of 512 cycles per despread block at 21 lanes
 [[goal]]
 figure = "bench_block_cycles"
-max = 2048
+max = 1536
 
 # last of the 126 trims within 140 cycles of the last pass, ready held
 [[goal]]
 figure = "bench_trim_update_cycles"
 max = 140
+
+# outline at RTL freeze: core at 46% and 1.6:1 from the frozen netlist's area after the scan swap, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 5360000
