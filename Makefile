@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 NETLIST ?= $(SYNTH_NETLIST)
+CAPTURE_SDC := constraints/capture.sdc
 FLOW ?= build/flow
 VIEWS := $(FLOW)/views
 
@@ -10,19 +11,25 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
-# the 0.04 ns slew limit of the sram address and mask pins is met by no cell and
-# stops repair at the slow corner; the constraints set the limit instead
+# every sram input is held to the plan's 0.5 ns of slew: the view's 0.04 ns on
+# the address and mask pins is met by no cell, and its other inputs have no limit
+# of their own, which the timer does not fill from the view's default
+SRAM_INPUT_SLEW := 0.5
 MACRO_FLOW_LIBS := $(SRAMS:%=$(VIEWS)/%.lib)
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed -e '/max_transition *: *0.04 *;/d' \
+	    -e 's/^\( *\)direction *: *input *; *$$/&\n\1max_transition : $(SRAM_INPUT_SLEW) ;/' $< > $@
+	@test "$$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@)" -eq "$$(grep -cE '^ *direction *: *input *;' $@)" || \
+	    { echo "not every sram input of $@ has its slew limit" >&2; rm -f $@; exit 1; }
+	@if grep -q 'max_transition *: *0.04' $@; then echo "the 0.04 ns limit is left in $@" >&2; rm -f $@; exit 1; fi
 
 LIBERTY_FILES := $(SLOW_LIB) $(MACRO_FLOW_LIBS)
 FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 FAST_LIBERTY_FILES := $(FAST_LIB) $(MACRO_FLOW_LIBS)
 TT_LIBERTY_FILES := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_FLOW_LIBS)
 LEF_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_FLOW_LEFS)
-FLOW_ENV = FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) \
+FLOW_ENV = FLOW_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SDC_CAPTURE=$(CAPTURE_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) LIBERTY_FILES="$(LIBERTY_FILES)" FAST_LIBERTY_FILES="$(FAST_LIBERTY_FILES)" \
     TT_LIBERTY_FILES="$(TT_LIBERTY_FILES)" LEF_FILES="$(LEF_FILES)"
 
@@ -66,7 +73,7 @@ $(FLOW)/05_clock_estimate.md5: flow-force $(FLOW)/04_detail_place.md5
 ROUTE_SUM = $(STAGE_SUM) flow/timing.tcl flow/clock.tcl $(TT_LIBERTY_FILES)
 
 $(FLOW)/06_clock_tree.md5: flow-force $(FLOW)/04_detail_place.md5
-	@$(ROUTE_SUM) flow/06_clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW)/04_detail_place.md5
+	@$(ROUTE_SUM) flow/06_clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW)/04_detail_place.md5
 
 $(FLOW)/07_repair_timing.md5: flow-force $(FLOW)/06_clock_tree.md5
 	@$(ROUTE_SUM) flow/07_repair_timing.tcl $(FLOW)/06_clock_tree.md5
@@ -109,6 +116,8 @@ $(FLOW)/05_clock_estimate.rpt: $(FLOW)/05_clock_estimate.md5 $(FLOW)/04_detail_p
 # clock tree to gds; the routing stages time both modes at the slow and fast corner
 $(FLOW)/06_clock_tree.odb: $(FLOW)/06_clock_tree.md5 $(FLOW)/04_detail_place.odb
 	$(FLOW_ENV) $(PNR) -log $(FLOW)/06_clock_tree.log flow/06_clock_tree.tcl
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*( not found| does nothing|left out)' $(FLOW)/06_clock_tree.log; then \
+	    echo "constraints name objects that do not exist, see $(FLOW)/06_clock_tree.log" >&2; rm -f $@; exit 1; fi
 
 $(FLOW)/07_repair_timing.odb: $(FLOW)/07_repair_timing.md5 $(FLOW)/06_clock_tree.odb
 	$(FLOW_ENV) $(PNR) -log $(FLOW)/07_repair_timing.log flow/07_repair_timing.tcl
@@ -165,7 +174,7 @@ flow-ci: $(FLOW)/03_global_place.odb
 # own checks: the clock trees after each build, and the routed design
 CHECK_DIR := $(FLOW)/checks
 NOMINAL_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-CHECK_ENV = $(FLOW_ENV) CHECK_DIR=$(CHECK_DIR) RULES_FILE=$(NOMINAL_RULES)
+CHECK_ENV = $(FLOW_ENV) CHECK_DIR=$(CHECK_DIR) RULES_FILE=$(NOMINAL_RULES) PDK_ROOT=$(PDK_ROOT)
 ROUTED_ENV = CHECK_ODB=$(FLOW)/10_eco.odb SPEF_SLOW=$(FLOW)/10_eco.slow.spef SPEF_FAST=$(FLOW)/10_eco.fast.spef
 
 # run_check NAME SCRIPT ENV: the script's own lines, its log kept, its status passed on
@@ -173,6 +182,11 @@ run_check = mkdir -p $(CHECK_DIR); echo "== $(1)"; $(CHECK_ENV) $(3) $(PNR) $(2)
     code=$$?; grep -vE '^\[(INFO|WARNING)|^read |^wrote |^generated-by' $(CHECK_DIR)/$(1).txt; test $$code -eq 0
 
 .PHONY: check-tree check-routed check-routed-bad-input
+
+# the gray pointers' bits within half a clk_obs period of each other
+SPREAD_ENV = CHECK_ODB=$(FLOW)/10_eco.odb SPREAD_LIMIT=6.349
+SPREAD_SS_ENV = $(SPREAD_ENV) CORNER=ss CORNER_LIBERTY="$(LIBERTY_FILES)" CORNER_SPEF=$(FLOW)/10_eco.slow.spef
+SPREAD_FF_ENV = $(SPREAD_ENV) CORNER=ff CORNER_LIBERTY="$(FAST_LIBERTY_FILES)" CORNER_SPEF=$(FLOW)/10_eco.fast.spef
 
 check-tree: $(FLOW)/07_repair_timing.odb
 	@status=0; \
@@ -186,29 +200,38 @@ check-routed: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	$(call run_check,routed_clock,scripts/clock_tree.tcl,$(ROUTED_ENV)) || status=1; \
 	$(call run_check,routed_hold_buffers,scripts/hold_buffers.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
 	$(call run_check,routed_hold_tt,scripts/hold_tt.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
+	$(call run_check,routed_hold_classes,scripts/hold_classes.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
 	$(call run_check,routed_utilization,scripts/utilization.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
 	$(call run_check,routed_clock_slew,scripts/clock_slew.tcl,$(ROUTED_ENV)) || status=1; \
+	$(call run_check,routed_pointer_spread_ss,scripts/pointer_spread.tcl,$(SPREAD_SS_ENV)) || status=1; \
+	$(call run_check,routed_pointer_spread_ff,scripts/pointer_spread.tcl,$(SPREAD_FF_ENV)) || status=1; \
 	exit $$status
 
 # each check must fail on a bad input: no tree, a missing database, a hold
-# uncertainty of 2 ns, and a clock-path slew limit of 50 ps
+# uncertainty of 2 ns, a clock-path slew limit of 50 ps, and a pointer spread
+# limit of 0.2 ns
 BAD := $(FLOW)/bad_input
 check-routed-bad-input: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	@mkdir -p $(BAD)
 	sed 's/-hold 0.05/-hold 2.0/' $(FUNC_SDC) > $(BAD)/func.sdc
 	sed 's/-hold 0.05/-hold 2.0/' $(SHIFT_SDC) > $(BAD)/shift.sdc
+	sed 's/-hold 0.05/-hold 2.0/' $(CAPTURE_SDC) > $(BAD)/capture.sdc
 	{ cat $(FUNC_SDC); echo 'set_max_transition -clock_path 0.05 [all_clocks]'; } > $(BAD)/func_slew.sdc
 	@for case in \
 	    "bad_clock scripts/clock_tree.tcl CHECK_ODB=$(FLOW)/04_detail_place.odb" \
 	    "bad_hold_buffers scripts/hold_buffers.tcl CHECK_ODB=$(BAD)/missing.odb" \
 	    "bad_hold_tt scripts/hold_tt.tcl CHECK_ODB=$(FLOW)/final.odb SDC_FUNC=$(BAD)/func.sdc SDC_SHIFT=$(BAD)/shift.sdc" \
 	    "bad_utilization scripts/utilization.tcl CHECK_ODB=$(BAD)/missing.odb" \
-	    "bad_clock_slew scripts/clock_slew.tcl $(ROUTED_ENV) SDC_FUNC=$(BAD)/func_slew.sdc"; do \
+	    "bad_clock_slew scripts/clock_slew.tcl $(ROUTED_ENV) SDC_FUNC=$(BAD)/func_slew.sdc" \
+	    "bad_hold_classes scripts/hold_classes.tcl CHECK_ODB=$(FLOW)/final.odb SDC_CAPTURE=$(BAD)/capture.sdc"; do \
 	    set -- $$case; name=$$1; script=$$2; shift 2; \
 	    if env $(CHECK_ENV) "$$@" $(PNR) $$script > $(BAD)/$$name.txt 2>&1; then \
 	        echo "$$script passed a bad input, see $(BAD)/$$name.txt" >&2; exit 1; fi; \
 	    echo "== $$name: failed as it should"; grep -E '^FAIL' $(BAD)/$$name.txt | head -n 3; \
 	done
+	@if env $(CHECK_ENV) $(SPREAD_SS_ENV) SPREAD_LIMIT=0.2 $(PNR) scripts/pointer_spread.tcl > $(BAD)/bad_pointer_spread.txt 2>&1; then \
+	    echo "scripts/pointer_spread.tcl passed a bad input, see $(BAD)/bad_pointer_spread.txt" >&2; exit 1; fi
+	@echo "== bad_pointer_spread: failed as it should"; grep -E '^FAIL' $(BAD)/bad_pointer_spread.txt | head -n 3
 
 # scan shift through every chain of the routed netlist, and reset from an unknown
 # state on that netlist and on the rtl

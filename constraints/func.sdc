@@ -27,9 +27,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # slew limit
-# The SRAM address and mask pins carry a 0.04 ns limit in their view that no
-# cell meets. This design-wide limit, equal to the cells' own, is what they are
-# held to instead, so it changes nothing for the standard cells.
+# The cells' own limit. The SRAM inputs are held to 0.5 ns by the run-time copy
+# of their view, since a constraint can't set a limit on a pin.
 set_max_transition 1.5 [current_design]
 
 # clk_core: reference, dither and trim ports on the west edge
@@ -60,15 +59,23 @@ set_max_delay 12.698 -ignore_clock_latency -from [get_ports {rst_core_n rst_obs_
 set_false_path -hold -from [get_ports {rst_core_n rst_obs_n rst_ring_n}]
 
 # crossings between clk_obs and clk_core
-# Gray write pointer and overflow flag into cal_sync, and the FIFO words they
-# qualify: one core period keeps a word ahead of the pointer that releases it.
+# FIFO words into the read side: one core period keeps a word ahead of the
+# pointer that releases it, which takes two synchronizer stages more.
 set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_core]
 # a synchronizer takes the old or the new value alike, so hold is not checked
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_core]
-# Gray read pointer and overflow acknowledge into cal_sync on the write side
+# the read side into the write side
 set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_obs]
 # a synchronizer takes the old or the new value alike, so hold is not checked
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_obs]
+# The bits of one Gray pointer must reach their first synchronizer stage well
+# within one period of each other, or the far side can take a pointer value that
+# was never written. Half a period bounds every bit of both pointers, and the
+# overflow flag and acknowledge with them.
+set_max_delay 6.349 -ignore_clock_latency -from [get_cells {u_obs_fifo.write_gray_q* u_obs_fifo.overflow_flag_q*}] \
+    -to [get_pins {u_obs_fifo.u_write_pointer_sync.stage1_q*/D u_obs_fifo.u_overflow_flag_sync.stage1_q*/D}]
+set_max_delay 6.349 -ignore_clock_latency -from [get_cells {u_obs_fifo.read_gray_q* u_obs_fifo.overflow_ack_q*}] \
+    -to [get_pins {u_obs_fifo.u_read_pointer_sync.stage1_q*/D u_obs_fifo.u_overflow_ack_sync.stage1_q*/D}]
 
 # crossings between clk_ring and clk_core
 # Four-phase request into cal_sync, and the command that stays static while the

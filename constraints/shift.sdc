@@ -27,9 +27,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # slew limit
-# The SRAM address and mask pins carry a 0.04 ns limit in their view that no
-# cell meets. This design-wide limit, equal to the cells' own, is what they are
-# held to instead, so it changes nothing for the standard cells.
+# The cells' own limit. The SRAM inputs are held to 0.5 ns by the run-time copy
+# of their view, since a constraint can't set a limit on a pin.
 set_max_transition 1.5 [current_design]
 
 # clk_scan: scan chains on the north edge

@@ -454,7 +454,16 @@ Modes
 ``func`` has the three functional clocks with ``test_mode`` and ``scan_en`` at
 0. ``shift`` has only clk_scan, with ``test_mode`` and ``scan_en`` at 1: every
 clock gate is open and every reset synchronizer is bypassed, so the reset
-ports must be held high. The scan ports stand in the RTL with their outputs
+ports must be held high. ``capture`` is the scan capture cycle, with
+``test_mode`` at 1 and ``scan_en`` at 0: clk_scan still clocks all three trees,
+but every register takes its functional input, so each crossing between the
+trees becomes a clk_scan path with the skew between the trees on it. The
+sign-off modes are ``func`` and ``shift``. Capture is timed by the flow's
+repair at the slow and the fast corner and by the project's own hold check
+at all three, with setup against the 40 ns of clk_scan. The kit's scan
+flip-flops check hold on both D and SCD whatever ``scan_en`` is, so the timer
+gives shift and capture the same hold paths, and a path between the trees is
+repaired for both. The scan ports stand in the RTL with their outputs
 tied low. The flow replaces the flip-flops by scan flip-flops after the
 floorplan and stitches eight chains by location after the first global
 placement. Chains 0 to 5 hold clk_core registers, chain 6 clk_obs and chain 7
@@ -478,8 +487,17 @@ Crossings
      - ``cal_sync`` of the foreign reset, used as a synchronous clear
 
 In ``func`` each crossing is bounded by ``set_max_delay -ignore_clock_latency``
-of one clk_core period, with ``set_false_path -hold``. In ``shift`` the
-balanced trees make them ordinary clk_scan paths, timed as such.
+with ``set_false_path -hold``. The bits of each Gray pointer, the overflow
+flag and its acknowledge are bounded by half a period (6.349 ns), so that the
+bits of one pointer value reach the first synchronizer stage well within one
+period of each other and the far side never takes a value that was not
+written. The spread between the bits, taken as the late arrival of one bit
+against the early arrival of another, each less its capture clock's
+arrival, must stay within the same 6.349 ns at the slow and the fast corner.
+The FIFO words, the ring request and acknowledge and the data they qualify
+are bounded by one clk_core period, because two synchronizer stages stand
+between each of them and its use. In ``shift`` and ``capture`` the balanced
+trees make them ordinary clk_scan paths, timed as such.
 
 Resets
 ------
@@ -614,6 +632,16 @@ the 10% derate on their typical-only view, which leaves about 5 ns to the
 register beside the macro. The accumulate loop, a 30-bit add with its
 gating, takes about 4.5 ns and cannot be pipelined, because the broadcast
 feeds every lane every cycle.
+
+Every SRAM input (address, data, mask, chip select, write enable and clock
+of both ports) is held to 0.5 ns of slew at every corner. The macros' timing
+tables stop at 0.04 ns of input slew, which no driver of the kit meets over
+the wires to a macro pin, and their setup and hold tables are flat over that
+range, so beyond it the timer takes the values at 0.04 ns. The 0.5 ns is the
+view's own default limit for an input, the largest edge that the macros' makers
+allow, and less than a third of the 1.5 ns that holds for the standard cells.
+The flow repairs with a 10% margin, and the flow's and the sign-off run's copy
+of the view carry the limit on every input pin.
 
 Hold buffers may take at most 8% of the standard-cell area, about
 36,000 um2 at the estimated size. They are expected at the obs inputs, at

@@ -113,19 +113,29 @@ proc split_sinks {iterms k} {
   return [lmap group $groups {if {[llength $group] == 0} continue; set group}]
 }
 
+proc extent {iterms} {
+  set xs [lmap iterm $iterms {lindex [center $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [center $iterm] 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 # a clock gate whose registers spread over more than a tap can span is copied, one
-# copy for each part; then every gate moves to the middle of its registers
+# copy for each part; the parts grow in number until none spans more, because
+# one wide part gets a deeper tree and sets the latency that all others are
+# padded to; then every gate moves to the middle of its registers
 set span 500.0
 foreach gate $gates {
   set gated [loads [[$gate findITerm GCLK] getNet]]
-  set xs [lmap iterm $gated {lindex [center $iterm] 0}]
-  set ys [lmap iterm $gated {lindex [center $iterm] 1}]
-  set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set extent [extent $gated]
   set parts [expr {int(ceil($extent / $span))}]
   if {$parts < 2} {
     continue
   }
   set groups [split_sinks $gated $parts]
+  while {$parts < 8 && [tcl::mathfunc::max {*}[lmap group $groups {extent $group}]] > $span} {
+    incr parts
+    set groups [split_sinks $gated $parts]
+  }
   set copy 0
   foreach group [lrange $groups 1 end] {
     incr copy
@@ -279,8 +289,7 @@ detailed_placement
 check_placement
 
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FUNC)
-read_sdc -mode shift $::env(SDC_SHIFT)
+read_mode_constraints
 estimate_parasitics -placement
 
 # early taps and gates wait behind pad buffers until every branch ends within

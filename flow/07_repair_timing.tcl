@@ -34,7 +34,8 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "$buffered input ports buffered"
 
-repair_design
+# the margin keeps the sram inputs under their 0.5 ns once the wires are routed
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 report_slack "after setup"
 

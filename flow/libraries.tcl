@@ -34,14 +34,21 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
 }
 
-# both modes at the slow and the fast corner
+# the three modes at the slow and the fast corner, from the clock tree on: capture
+# times the paths between the trees that clk_scan clocks together
+set ::modes {func shift capture}
+proc read_mode_constraints {} {
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  read_sdc -mode capture $::env(SDC_CAPTURE)
+}
+
 proc read_corner_constraints {} {
   if {[llength $::fast_liberty_files] == 0} {
     error "no fast corner libraries"
   }
-  read_sdc -mode func $::env(SDC_FUNC)
-  read_sdc -mode shift $::env(SDC_SHIFT)
-  foreach mode {func shift} {
+  read_mode_constraints
+  foreach mode $::modes {
     define_scene ${mode}_slow -mode $mode -liberty $::liberty_files
     define_scene ${mode}_fast -mode $mode -liberty $::fast_liberty_files
   }
@@ -61,7 +68,7 @@ proc read_typical_libraries {} {
 }
 
 proc add_typical_scenes {} {
-  foreach mode {func shift} {
+  foreach mode $::modes {
     define_scene ${mode}_typical -mode $mode -liberty $::env(TT_LIBERTY_FILES)
   }
   set_mode func

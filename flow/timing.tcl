@@ -1,6 +1,6 @@
 proc all_scenes {} {
   set scenes {}
-  foreach mode {func shift} {
+  foreach mode $::modes {
     foreach corner $::corners {
       lappend scenes ${mode}_$corner
     }
@@ -8,14 +8,15 @@ proc all_scenes {} {
   return $scenes
 }
 
-# worst slack of one kind in one scene
+# worst slack of one kind in one scene, over every path group
 proc scene_slack {scene kind} {
   set path [expr {$kind eq "setup" ? "max" : "min"}]
   sta::with_output_to_variable text [list report_checks -scenes $scene -path_delay $path -group_path_count 1 -format end]
-  if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+  set slacks [lmap {match slack} [regexp -all -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {set slack}]
+  if {[llength $slacks] == 0} {
     error "no $kind path in $scene"
   }
-  return $slack
+  return [tcl::mathfunc::min {*}$slacks]
 }
 
 proc report_slack {title} {
@@ -37,7 +38,7 @@ proc extracted_scenes {stem} {
 
 proc read_extracted {stem} {
   foreach corner $::corners {
-    foreach mode {func shift} {
+    foreach mode $::modes {
       read_spef -corner ${mode}_$corner $stem.$corner.spef
     }
   }

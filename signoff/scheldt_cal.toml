@@ -18,20 +18,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# run-time copies of the kit's LEFs with an antenna gate area on every input
+# run-time copies of the kit's views: the LEFs with an antenna gate area on every
+# input, and the typical Liberty with the plan's 0.5 ns slew limit on every input
+# in place of the 0.04 ns on the address and mask pins, which no cell meets
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns of slew, which no cell of the kit meets; they are held to the design's limit in the constraints"
 
 [[inserted]]
 hold = { scan_en = 0 }
