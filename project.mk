@@ -1,4 +1,4 @@
-.PHONY: ci signoff signoff-run model-test cases layout-picture
+.PHONY: ci signoff signoff-run model-test cases layout-picture clock-trunk-picture
 
 # landing checks, as CI runs them
 ci:
@@ -24,8 +24,12 @@ signoff: route
 signoff-run:
 	signoff run signoff/scheldt_cal.toml -D flow=$(FLOW) -D synth=$(SYNTH_DIR) -j 8 --out build/signoff/scheldt_cal
 
-# the routed layout picture that the README shows (committed as doc/layout.png)
-layout-picture: $(FLOW)/final.def
-	LEF_FILES="$(LEF_FILES)" PICTURE_DEF=$< PICTURE_PNG=$(FLOW)/routed.png PICTURE_RESOLUTION=4 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(FLOW)/routed_picture.log 2>&1
-	cp $(FLOW)/routed.png doc/layout.png
+# the routed layout by unit with the clk_core trunk, and the trunk with its
+# branches (both committed in doc/)
+layout-picture: $(FLOW)/final.def $(LEF_FILES)
+	python3 scripts/layout_picture.py $< $(FLOW)/layout.png $(LEF_FILES)
+	cp $(FLOW)/layout.png doc/layout.png
+
+clock-trunk-picture: $(FLOW)/final.def $(LEF_FILES)
+	python3 scripts/clock_trunk_picture.py $< $(FLOW)/clock_trunk.png $(LEF_FILES)
+	cp $(FLOW)/clock_trunk.png doc/clock_trunk.png
