@@ -8,6 +8,7 @@ from pathlib import Path
 
 TOP = "scheldt_cal"
 CLOCKS = ("clk_core", "clk_obs", "clk_ring")
+MODES = ("func", "shift", "capture")
 failures = []
 
 
@@ -114,7 +115,7 @@ def main():
         if spef is not None:
             nets = len(re.findall(r"^\*D_NET ", spef, re.M))
             verdict(f'*DESIGN "{TOP}"' in spef and nets > 0, f"spef {corner}", f"{nets} nets")
-        for mode in ("func", "shift"):
+        for mode in MODES:
             resolved = read(folder / f"{mode}.{corner}.resolved.sdc")
             if resolved is not None:
                 verdict("create_clock" in resolved and "at_mean_arrival" not in resolved,
@@ -127,7 +128,7 @@ def main():
         ordered = all(slow > fast * 1.1 for slow, fast in zip(values, values[1:]))
         verdict(ordered, "lib corners in order", ", ".join(f"{corner} {value:.3f}" for corner, value in zip(corners, values)))
 
-    for mode in ("func", "shift"):
+    for mode in MODES:
         committed = read(folder / f"{mode}.sdc")
         if committed is not None:
             verdict(committed == Path(f"constraints/{mode}.sdc").read_text(), f"sdc {mode} as committed", "")

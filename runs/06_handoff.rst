@@ -1,0 +1,198 @@
+Hand-off views
+==============
+
+``make handoff`` was run on the signed-off layout in ``build/flow`` (routed
+netlist md5 33906936) into a fresh folder, with the flow's results marked old
+(``-o`` on ``final.odb``, ``final.def``, ``final.gds`` and ``final.v``) so that
+the routed design stayed as it was. The run took 220 s on four threads, about
+90 s of it for writing the views. Each view was then read back in a tool
+session of its own: OpenSTA (``sta``) for the timing views, the netlist and
+the parasitics, the KLayout Python module for the GDS, and plain Python for the
+LEF and the first file check. Every check passed. ``make handoff-check-bad-input`` then showed
+each check failing on a bad input.
+
+Files and checks
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - File
+     - Check
+     - Result
+   * - ``scheldt_cal.lef``
+     - Outline against the DEF's die. Every signal pin on its planned edge
+       and layer, in the planned order. Supply pins equal to the DEF's met5
+       straps, and no signal wire on met5. Every pin shape where the DEF
+       places it. Obstructions over the whole block on met1 to met4 and none
+       on met5. Pins equal to the netlist's.
+     - pass (2,871.78 x 1,863.2 um, 197 west, 27 south, 25 north, 65
+       ``VPWR`` and 66 ``VGND`` straps)
+   * - ``scheldt_cal.gds``
+     - Top cell and boundary against the DEF. No empty cell. Each SRAM drawn
+       exactly as in the kit's GDS, and placed where the DEF places it. Every
+       pin shape also on datatype 20. met5 only on the supply pins.
+     - pass (526 cells, 4 + 4 SRAMs, 380 pin shapes)
+   * - ``scheldt_cal.<corner>.lib`` (3)
+     - Read in the timer. Pins equal to the netlist's, corner conditions,
+       clock-to-output falling from ss to ff. An arc for every port, with
+       setup and hold or clock-to-output to the port's clock. Port budgets
+       met with the block alone at the top level.
+     - pass at every corner, see below
+   * - ``scheldt_cal.v``
+     - Read and linked in the timer with the corner's libraries, ports equal
+       to the LEF's. The insertion rebuilt from it.
+     - pass (249 ports)
+   * - ``scheldt_cal.<corner>.spef`` (3)
+     - Read against the netlist with no unknown net. The insertion rebuilt
+       from it.
+     - pass (39,173 nets)
+   * - ``clock_insertion.txt``
+     - Every clock and corner present. Every row rebuilt from the netlist and
+       the parasitics alone within 1%.
+     - pass (at most 0.22% apart, ff clk_ring)
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
+     - Equal to the committed constraints.
+     - pass
+   * - ``<mode>.<corner>.resolved.sdc`` (9)
+     - Holds its clocks, and no call of the mean-arrival procedure is left.
+     - pass
+   * - ``scheldt_cal.power.v``
+     - Holds ``VPWR`` and ``VGND``.
+     - pass
+   * - ``logs/``, ``checks/``
+     - Session logs and the check reports.
+     - not checked
+
+The timing view of each corner was linked under a top module that wires each
+of the block's 249 ports to a top port of the same name. The top took the
+clocks, uncertainties, case settings, drivers, loads and port delays of the
+``func`` constraints, and left the derates and exceptions to the view. A
+budget that the constraints count from the mean clock arrival was counted
+from a virtual clock whose latency is the clock's arrival at the block's pin
+plus the mean register insertion of ``clock_insertion.txt``. ``test_mode``
+and ``scan_en`` are held at 0 in ``func`` and clk_scan is no clock there, so
+these three need no arc. The other 246 ports have theirs.
+
+.. code-block:: text
+
+   reference clk_core  0.152 ns at the pin + 3.004 ns mean insertion = 3.156 ns
+   PASS  view ss_100C_1v60 arcs                       246 ports with their arcs
+   PASS  budget ss_100C_1v60 clk_core inputs setup    +2.264 ns worst, trim_ready, 42 ports
+   PASS  budget ff_n40C_1v95 clk_core inputs hold     +0.237 ns worst, ref_data[29], 42 ports
+   PASS  budget ff_n40C_1v95 clk_core outputs hold    +0.309 ns worst, dither_chip[4], 153 ports
+   PASS  budget ss_100C_1v60 clk_obs inputs hold      +0.621 ns worst, obs_data[5], 25 ports
+   PASS  insertion ff_n40C_1v95 clk_ring registers    234 sinks, 0.402 0.405 0.408 ns, 0.22% from the table (234 0.402 0.405 0.407)
+
+.. list-table:: Worst port slack at the top level, from the views
+   :header-rows: 1
+
+   * - Ports
+     - ss setup / hold (ns)
+     - tt setup / hold (ns)
+     - ff setup / hold (ns)
+   * - clk_core inputs
+     - +2.264 / +0.784
+     - +4.076 / +0.385
+     - +4.780 / +0.237
+   * - clk_core outputs
+     - +3.466 / +1.085
+     - +4.626 / +0.513
+     - +5.106 / +0.309
+   * - clk_obs inputs
+     - +5.331 / +0.621
+     - +6.018 / +0.711
+     - +6.293 / +0.763
+   * - clk_ring inputs
+     - +27.975 / +0.613
+     - +28.696 / +0.350
+     - +29.034 / +0.255
+   * - clk_ring outputs
+     - +27.737 / +1.684
+     - +28.674 / +0.764
+     - +29.037 / +0.439
+
+The reference leaves out the growth of the insertion with the driver's slew
+at the pin, which the block's own timing includes: about 0.10 ns for
+clk_core and 0.35 ns for clk_ring at ss, 0.03 and 0.07 ns at ff. Input setup
+and output hold are that much smaller than the table shows, which leaves
+every figure positive.
+
+The met5 obstruction
+--------------------
+
+The abstract obstructed met1 to met5 over the whole block, met5 included,
+although the block's only met5 shapes are its supply straps. The top level
+could then reach the straps only where they lie, with no legal met5 wire
+leading to them, and the integration notes left the connection open. The
+abstract step now drops the met5 obstruction. The LEF check holds the DEF to
+having no met5 but the straps, and the GDS check holds the merged layout to
+having no met5 outside the supply pins, the SRAMs included, so that the open
+layer stays safe.
+
+The integration notes gave 66 ``VPWR`` and 67 ``VGND`` straps. The LEF and
+the DEF hold 65 and 66, and the notes now say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - met5 obstruction in the LEF
+     - whole block
+     - none
+   * - Constraint files handed off
+     - ``func``, ``shift``, 6 resolved
+     - ``func``, ``shift``, ``capture``, 9 resolved
+   * - Checks of the hand-off
+     - one file check (presence, pins, corner order)
+     - the file check and 8 sessions reading the views back
+   * - ``make handoff`` from a clean folder
+     - about 75 s
+     - 220 s
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad input
+     - Failing line
+   * - ``moved_pin``
+     - ``trim_ready`` moved to met2 in the LEF
+     - ``FAIL lef west edge pins ... wrong: trim_ready on met2``
+   * - ``hollow_srams``
+     - both SRAM cells emptied in the GDS
+     - ``FAIL gds cells drawn ... empty: ['sky130_sram_1kbyte_1rw1r_32x256_8', ...]``
+   * - ``arcs``
+     - ``trim_ready``'s arcs related to clk_obs in the ss view
+     - ``FAIL view ss_100C_1v60 arcs ... missing: trim_ready (setup from clk_core, hold from clk_core)``
+   * - ``budget``
+     - reference input delay of 12.0 ns in place of 5.1 ns
+     - ``FAIL budget ss_100C_1v60 clk_core inputs setup -1.878 ns worst, ref_data[6]``
+   * - ``insertion``
+     - ss clk_core register mean raised by 2% in the table
+     - ``FAIL insertion ss_100C_1v60 clk_core registers ... 1.97% from the table``
+   * - ``slow_as_fast``, ``missing_lef``
+     - as before: the ss view in place of the ff one, no LEF
+     - ``FAIL lib corners in order``, ``FAIL file scheldt_cal.lef``
+
+Not checked
+-----------
+
+- The LEF and the GDS in a top-level run: placement, routing to the pins and
+  the met5 straps, DRC and LVS of the merged layout.
+- The views against the block's flat timing across its boundary. The budget
+  check times the views alone.
+- Timing in ``shift`` and ``capture`` from views, since there are none. The
+  resolved test-mode constraints were not read back in a timer. The
+  signed-off layout was built and signed off before the capture constraints
+  existed, so its timing in ``capture`` is not shown.
+- ``scheldt_cal.power.v`` beyond its supply nets.
+- The insertion with a buf_2 at the clock pins, quoted in the integration
+  notes from a measurement on the same layout, not rebuilt here.
+- Metal density, and the SRAM paths, which rest on typical views.
