@@ -13,7 +13,7 @@
     {"port": "rst_obs_n", "active": "low", "sync": false},
     {"port": "rst_ring_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "scheldt_cal_tb", "files": ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/scheldt_cal_tb_pkg.sv", "tb/scheldt_cal_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=gaps +seed=3", "+test=aborts +seed=4", "+test=resets +seed=5", "+test=latency +seed=1", "+test=latency +seed=2", "+test=registers +seed=7", "+test=shift +seed=8"]},
+  "bench": {"top": "scheldt_cal_tb", "files": ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/scheldt_cal_tb_pkg.sv", "tb/scheldt_cal_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": ["+test=workload +seed=1", "+test=stalls +seed=2", "+test=gaps +seed=3", "+test=aborts +seed=4", "+test=resets +seed=5", "+test=latency +seed=1", "+test=latency +seed=2", "+test=registers +seed=7", "+test=shift +seed=8", "+test=overflow +seed=9"]},
   "spec": "doc/plan.rst",
   "model": "model/engine.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],

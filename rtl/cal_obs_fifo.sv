@@ -74,6 +74,8 @@ module cal_obs_fifo (
   always_ff @(posedge write_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
       overflow_flag_q <= 1'b0;
+    end else if (write_clear) begin
+      overflow_flag_q <= 1'b0;
     end else if (overflow_flag_q && overflow_ack_synced) begin
       overflow_flag_q <= 1'b0;
     end else if (!overflow_flag_q && !overflow_ack_synced && full && !write_clear) begin

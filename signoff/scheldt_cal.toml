@@ -67,3 +67,8 @@ reason = "the core holds the read response static while the acknowledge is high,
 scheme = "reset"
 from = ["rst_core_n", "rst_obs_n", "rst_ring_n"]
 reason = "each reset port reaches its own domain's reset synchronizer and, as a synchronous clear, a cal_sync in each other domain that it resets"
+
+[[coverage.exclude]]
+module = "cal_registers"
+text = ["end else if (register_write) begin"]
+reason = "the configuration registers' clock gate opens only for a ring write, during a core reset, which takes priority, or with scan_en high, when the netlist's scan flip-flops shift instead of holding, so no functional input reaches the hold arm"

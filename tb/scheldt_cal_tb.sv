@@ -32,6 +32,8 @@ module scheldt_cal_tb;
   localparam int OP_RESPONSE = 3;
 
   localparam real RESET_NS = 400.0;
+  // core cycles from the start of a ring frame to the service of its command
+  localparam int ACCESS_LEAD = 199;
 
   // ports
   logic clk_core = 0;
@@ -62,6 +64,7 @@ module scheldt_cal_tb;
 
   // in shift mode clk_scan clocks every domain
   wire core_clock = test_mode ? clk_scan : clk_core;
+  wire obs_clock = test_mode ? clk_scan : clk_obs;
   wire ring_clock = test_mode ? clk_scan : clk_ring;
 
   // settings
@@ -92,6 +95,7 @@ module scheldt_cal_tb;
   bit [125:0] chip_pattern [128];
   bit [125:0] dither_history [HISTORY];
   bit trim_valid_history [HISTORY];
+  bit trim_ready_history [HISTORY];
   bit dither_known = 0;
   longint dither_origin = 0;
   longint core_release_cycle = 0;
@@ -420,13 +424,13 @@ module scheldt_cal_tb;
     end
   end
 
-  always @(negedge clk_obs) begin
+  always @(negedge obs_clock) begin
     longint next_word = obs_index + 1;
     obs_data <= {plant_sample(next_word, 1), plant_sample(next_word, 0)};
     obs_valid <= !observation_gap.exists(next_word);
   end
 
-  always @(posedge clk_obs) begin
+  always @(posedge obs_clock) begin
     obs_index++;
     model.observation[int'(obs_index) & HISTORY_MASK] = {obs_valid, obs_data};
   end
@@ -464,6 +468,7 @@ module scheldt_cal_tb;
     model.reference[int'(core_cycle) & HISTORY_MASK] = {ref_valid, ref_data};
     dither_history[int'(core_cycle) & HISTORY_MASK] = dither_chip;
     trim_valid_history[int'(core_cycle) & HISTORY_MASK] = trim_valid === 1;
+    trim_ready_history[int'(core_cycle) & HISTORY_MASK] = trim_ready === 1;
     if (negedge_sampled && rst_core_n && previous_core_reset_n) begin
       if (negedge_dither !== dither_chip || negedge_valid !== trim_valid || negedge_data !== trim_data) begin
         fail("a core output changed between clock edges");
@@ -668,6 +673,18 @@ module scheldt_cal_tb;
       fail($sformatf("with trim_ready high the update ran from cycle %0d to %0d after trim_valid rose at %0d",
                      update_first_transfer, update_last_transfer, update_first_valid));
     end
+    if (previous_end < pass_end(window) && ready_held(pass_end(window), update_last_transfer) &&
+        update_last_transfer - pass_end(window) > 140) begin
+      fail($sformatf("with trim_ready high the last trim transferred %0d cycles after the last pass of the window at %0d",
+                     update_last_transfer - pass_end(window), window));
+    end
+  endfunction
+
+  function automatic bit ready_held(longint first, longint last);
+    for (longint cycle = first; cycle <= last; cycle++) begin
+      if (!trim_ready_history[int'(cycle) & HISTORY_MASK]) return 0;
+    end
+    return 1;
   endfunction
 
   // trim-state reads during an update are checked once both the data and the update are in
@@ -756,6 +773,9 @@ module scheldt_cal_tb;
       ring_transmit(ring_items[i].frame, last_edge, accept);
       ring_items[i].last_edge = last_edge;
       ring_items[i].accept = accept;
+      if (ring_items[i].frame[45:40] == 0 && ring_items[i].frame[39] && ring_items[i].frame[47:46] inside {2'(OP_WRITE), 2'(OP_READ)}) begin
+        last_trim_access = accept + command_cycles;
+      end
     end
   endtask
 
@@ -807,12 +827,7 @@ module scheldt_cal_tb;
       ring_send_all();
       ring_collect_all();
     join
-    foreach (ring_items[i]) begin
-      ring_check(i);
-      if (ring_items[i].frame[45:40] == 0 && ring_items[i].frame[39] && ring_items[i].frame[47:46] inside {2'(OP_WRITE), 2'(OP_READ)}) begin
-        last_trim_access = ring_items[i].accept + command_cycles;
-      end
-    end
+    foreach (ring_items[i]) ring_check(i);
   endtask
 
   function automatic void ring_check(int i);
@@ -1364,7 +1379,7 @@ module scheldt_cal_tb;
         finish_bench();
       end
     join_none
-    if (!(test inside {"workload", "stalls", "gaps", "aborts", "resets", "latency", "registers", "shift"})) begin
+    if (!(test inside {"workload", "stalls", "gaps", "aborts", "resets", "latency", "registers", "shift", "overflow"})) begin
       fatal({"unknown test ", test});
     end
     test_started = 1;
@@ -1435,6 +1450,14 @@ module scheldt_cal_tb;
     wait (test_started);
     if (test == "registers") begin
       run_registers();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test == "overflow") begin
+      run_overflow();
       test_finished = 1;
     end
   end
@@ -1691,7 +1714,23 @@ module scheldt_cal_tb;
     wait_updates(1, 12 * PERIOD * passes);
     schedule_regular = 1;
     wait_updates(2, 8 * PERIOD * passes);
+
+    // trim-state reads that reach the update unit around the end of a last pass. The ring clock
+    // drifts by a third of a core cycle per block, so the arrival moves through those cycles.
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      longint window = window_ending_after(core_cycle + ACCESS_LEAD + 8);
+      wait_until_cycle(pass_end(window) - ACCESS_LEAD);
+      read_expect(ADDRESS_TRIM_STATE + 63, 0, "trim state 63, which no update writes");
+      wait_window_update(window);
+    end
   endtask
+
+  // the window whose replay's last pass ends first after a cycle
+  function automatic longint window_ending_after(longint cycle);
+    longint window = schedule_window;
+    while (pass_end(window) <= cycle) window += longint'(passes) * PERIOD;
+    return window;
+  endfunction
 
   // last reference word wholly before, and first wholly after, a window
   function automatic longint word_before(longint instant);
@@ -2012,6 +2051,31 @@ module scheldt_cal_tb;
     if (delay_end > delay_start / 1.2) fail("delay errors did not shrink by a factor of 1.2");
   endtask
 
+  // core resets alone while the FIFO overflows. The FIFO resets as one unit with the core, so no
+  // overflow from before a reset may show in STATUS after it.
+  task automatic run_overflow();
+    plant.latency = 37;
+    plant.dither_latency = 12;
+    power_up();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int status;
+      int tries = 0;
+      obs_period = core_period * 0.96;
+      do begin
+        wait_core(100);
+        read_status(status);
+        tries++;
+      end while ((status & FIFO_OVERFLOW) == 0 && tries < 20);
+      if ((status & FIFO_OVERFLOW) == 0) fatal("no FIFO overflow with a fast clk_obs");
+      wait_core(rng.below(16));
+      obs_period = core_period;
+      $display("core reset %0d at core cycle %0d", attempt, core_cycle);
+      pulse_reset(0, RESET_NS);
+      wait_init_done();
+      expect_sticky(0, CAPTURE_ABORTED | FIFO_OVERFLOW | FIFO_UNDERFLOW, $sformatf("core reset %0d during an overflow", attempt));
+    end
+  endtask
+
   // registers, ring protocol and trim-state initialization
   task automatic run_registers();
     int values [$];
@@ -2162,6 +2226,14 @@ module scheldt_cal_tb;
     rst_core_n = 1;
     wait_core(PERIOD + 20);
     read_expect(ADDRESS_CHIP_PHASE, 0, "CHIP_PHASE after a core reset in shift mode");
+
+    // the FIFO's write side runs on clk_scan too, so captures complete and match the pairing
+    plant.latency = 37;
+    plant.dither_latency = 12;
+    ring_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_CONTROL, CAL_ENABLE);
+    learn_alignment();
+    expect_sticky(0, CAPTURE_ABORTED | ALIGNMENT_LOST | FIFO_OVERFLOW | FIFO_UNDERFLOW, "captures in test mode");
   endtask
 
 endmodule
