@@ -207,6 +207,12 @@ check-routed: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	$(call run_check,routed_pointer_spread_ff,scripts/pointer_spread.tcl,$(SPREAD_FF_ENV)) || status=1; \
 	exit $$status
 
+# worst slew at each class of sram input at ss and ff, for the run record
+.PHONY: sram-slew
+sram-slew: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
+	@$(call run_check,sram_slew_ss,scripts/sram_slew.tcl,$(SPREAD_SS_ENV))
+	@$(call run_check,sram_slew_ff,scripts/sram_slew.tcl,$(SPREAD_FF_ENV))
+
 # each check must fail on a bad input: no tree, a missing database, a hold
 # uncertainty of 2 ns, a clock-path slew limit of 50 ps, and a pointer spread
 # limit of 0.2 ns

@@ -523,7 +523,8 @@ simulator.
      - Effect
    * - ``rst_core_n``
      - Core logic and registers return to their reset values and the trim
-       state is cleared again after release. The FIFO resets as one unit.
+       state is cleared again after release. The FIFO resets as one unit,
+       with an overflow that has not yet been reported.
        ``trim_valid`` is low and ``dither_chip`` is all zero. Ring commands
        are answered as not accepted until the core is out of reset.
    * - ``rst_obs_n``
