@@ -21,8 +21,10 @@ signoff: route
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/scheldt_cal.toml -D flow=$(FLOW) -D synth=$(SYNTH_DIR) -j 8 --out build/signoff/scheldt_cal
+	signoff run signoff/scheldt_cal.toml -D flow=$(FLOW) -D synth=$(SYNTH_DIR) -j 8 --out build/signoff/scheldt_cal $(SIGNOFF_FLAGS)
 
 # the routed layout by unit with the clk_core trunk, and the trunk with its
 # branches (both committed in doc/)

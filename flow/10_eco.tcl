@@ -110,8 +110,10 @@ if {$setup < $setup_target || $hold < $hold_target || $limits > 0 || [llength $e
   foreach pad $pad_cells {
     set_dont_touch [$pad getName]
   }
-  repair_design
-  without_constants {repair_design}
+  # the sign-off run read 1.541 ns on a long net of the scan_en tree where
+  # this timer read 1.40 ns, so the constant nets get a wider margin
+  repair_design -slew_margin 5
+  without_constants {repair_design -slew_margin 15}
   repair_timing -setup -setup_margin [expr {max($setup_target, 0.0) + 0.05}]
   repair_timing -hold -hold_margin [expr {max($hold_target, 0.0) + 0.05}]
 
