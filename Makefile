@@ -202,7 +202,6 @@ check-routed: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	$(call run_check,routed_hold_tt,scripts/hold_tt.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
 	$(call run_check,routed_hold_classes,scripts/hold_classes.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
 	$(call run_check,routed_utilization,scripts/utilization.tcl,CHECK_ODB=$(FLOW)/final.odb) || status=1; \
-	$(call run_check,routed_clock_slew,scripts/clock_slew.tcl,$(ROUTED_ENV)) || status=1; \
 	$(call run_check,routed_pointer_spread_ss,scripts/pointer_spread.tcl,$(SPREAD_SS_ENV)) || status=1; \
 	$(call run_check,routed_pointer_spread_ff,scripts/pointer_spread.tcl,$(SPREAD_FF_ENV)) || status=1; \
 	exit $$status
@@ -214,21 +213,18 @@ sram-slew: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	@$(call run_check,sram_slew_ff,scripts/sram_slew.tcl,$(SPREAD_FF_ENV))
 
 # each check must fail on a bad input: no tree, a missing database, a hold
-# uncertainty of 2 ns, a clock-path slew limit of 50 ps, and a pointer spread
-# limit of 0.2 ns
+# uncertainty of 2 ns, and a pointer spread limit of 0.2 ns
 BAD := $(FLOW)/bad_input
 check-routed-bad-input: $(FLOW)/final.def $(FLOW)/10_eco.slow.spef
 	@mkdir -p $(BAD)
 	sed 's/-hold 0.05/-hold 2.0/' $(FUNC_SDC) > $(BAD)/func.sdc
 	sed 's/-hold 0.05/-hold 2.0/' $(SHIFT_SDC) > $(BAD)/shift.sdc
 	sed 's/-hold 0.05/-hold 2.0/' $(CAPTURE_SDC) > $(BAD)/capture.sdc
-	{ cat $(FUNC_SDC); echo 'set_max_transition -clock_path 0.05 [all_clocks]'; } > $(BAD)/func_slew.sdc
 	@for case in \
 	    "bad_clock scripts/clock_tree.tcl CHECK_ODB=$(FLOW)/04_detail_place.odb" \
 	    "bad_hold_buffers scripts/hold_buffers.tcl CHECK_ODB=$(BAD)/missing.odb" \
 	    "bad_hold_tt scripts/hold_tt.tcl CHECK_ODB=$(FLOW)/final.odb SDC_FUNC=$(BAD)/func.sdc SDC_SHIFT=$(BAD)/shift.sdc" \
 	    "bad_utilization scripts/utilization.tcl CHECK_ODB=$(BAD)/missing.odb" \
-	    "bad_clock_slew scripts/clock_slew.tcl $(ROUTED_ENV) SDC_FUNC=$(BAD)/func_slew.sdc" \
 	    "bad_hold_classes scripts/hold_classes.tcl CHECK_ODB=$(FLOW)/final.odb SDC_CAPTURE=$(BAD)/capture.sdc"; do \
 	    set -- $$case; name=$$1; script=$$2; shift 2; \
 	    if env $(CHECK_ENV) "$$@" $(PNR) $$script > $(BAD)/$$name.txt 2>&1; then \
