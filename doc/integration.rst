@@ -137,8 +137,8 @@ Static IR drop is limited to 3% of the supply on each rail, from the top
 level's sources to any cell. The proposed split gives the block 1.5% from its
 met5 pins to its cells, with the testbench's sustained workload as activity
 and 3 mW for each SRAM, and gives the top level's grid the other 1.5% to the
-block's pins. On the signed-off layout the sign-off run measured 0.04% on
-``VGND`` and 0.03% on ``VPWR`` at 110.7 mW, fed at the met5 pins. That figure
+block's pins. On the signed-off layout the sign-off run measured 0.037% on
+``VGND`` and 0.036% on ``VPWR`` at 111.2 mW, fed at the met5 pins. That figure
 is an estimate, since the SRAM power is assumed and their views are typical
 only.
 
@@ -184,27 +184,29 @@ layout.
      - tt_025C_1v80 min / mean / max (ns)
      - ff_n40C_1v95 min / mean / max (ns)
    * - clk_core, registers
-     - 2.876 / 3.004 / 3.136
-     - 1.556 / 1.638 / 1.706
-     - 1.032 / 1.093 / 1.141
+     - 2.814 / 2.960 / 3.093
+     - 1.535 / 1.623 / 1.674
+     - 1.016 / 1.084 / 1.119
    * - clk_core, SRAM clock pins
-     - 2.888 / 3.018 / 3.131
-     - 1.591 / 1.653 / 1.714
-     - 1.066 / 1.103 / 1.144
+     - 2.860 / 2.930 / 3.030
+     - 1.567 / 1.609 / 1.662
+     - 1.045 / 1.074 / 1.113
    * - clk_obs, registers
-     - 1.312 / 1.345 / 1.375
-     - 0.705 / 0.725 / 0.744
-     - 0.471 / 0.486 / 0.498
+     - 1.419 / 1.448 / 1.464
+     - 0.764 / 0.781 / 0.790
+     - 0.513 / 0.524 / 0.530
    * - clk_ring, registers
-     - 1.088 / 1.093 / 1.098
-     - 0.592 / 0.596 / 0.600
-     - 0.402 / 0.405 / 0.407
+     - 1.112 / 1.120 / 1.128
+     - 0.604 / 0.610 / 0.615
+     - 0.409 / 0.414 / 0.417
 
 The insertion grows with the transition at the pin. Driven by the
 ``sky130_fd_sc_hd__buf_2`` that the block's constraints assume at every
 input, the sinks are clocked later by the figures below, the driver's own
-delay included. The Liberty views carry the tree's delay as a function of the
-pin's transition, so a top-level timer finds the right figure for its own
+delay included. They are the difference between the block's own clock check
+(``make check-routed``, with the buf_2) and the table above, at ss and ff; tt
+was not measured. The Liberty views carry the tree's delay as a function of
+the pin's transition, so a top-level timer finds the right figure for its own
 driver.
 
 .. list-table::
@@ -212,26 +214,22 @@ driver.
 
    * - Clock
      - ss (ns)
-     - tt (ns)
      - ff (ns)
    * - clk_core
      - 0.25
-     - 0.14
      - 0.09
    * - clk_obs
      - 0.28
-     - 0.15
      - 0.10
    * - clk_ring
-     - 0.92
-     - 0.48
-     - 0.30
+     - 0.87
+     - 0.29
 
 The top level should drive clk_core with a clock buffer of its own tree and
 balance the front end's registers against the block's mean clk_core register
 insertion at the corner in question, counted from the clk_core pin. The
 block's 3.5 ns limit on that insertion was judged with the buf_2 in place, at
-3.39 ns (ss, latest sink). The ADC's forwarded clk_obs must be routed to its
+3.34 ns (ss, latest sink). The ADC's forwarded clk_obs must be routed to its
 pin alongside ``obs_data`` and ``obs_valid``, because the obs budgets count
 from clk_obs at the block's pin. The three functional clocks cross inside the
 block only through its own synchronizers, so their phases are free.

@@ -578,14 +578,15 @@ Both banks' read ports face the lane array, so the broadcast stays inside the
 band. The macros stand flush with the core's north and south edges, because a
 row shorter than 14 um beside a macro gets no tap, so their write ports face
 the die edge and are reached through the 60 um channels between macros, the
-187 um channel between the two groups and the margin of about 40 um between
+235 um channel between the two groups and the margin of about 40 um between
 core and die. The obs, ring and scan pins stand at the two ends of the
 channel between the groups. The obs registers and the FIFO's read logic are
 held in a placement region at its south end and the ring registers in a strip
 near its north end, so that their trees stay short and only the FIFO's read
 word crosses the channel. Macros are at least 60 um apart and 150 um from the west edge, so that
-the 197 front-end pins reach the core. The north row is 2 x 479.78 +
-2 x 683.1 + 3 x 60 + 150 = 2,656 um long, which fits the core width. The
+the 197 front-end pins reach the core. The east group stands flush with the
+core's east edge, so the north row is 150 + 2 x 479.78 + 60 + 235 + 60 +
+2 x 683.1 = 2,831 um long, the core's width. The
 west-edge pins run, from south to north, reference, clk_core at mid-height,
 dither and trim. The observation port is on the south edge and the ring and
 scan ports are on the north edge.
@@ -606,8 +607,11 @@ single trunk with taps hanging off it loaded each stage with up to 0.43 pF
 and reached 5.9 ns, so every line has its own buffer at the root. The tree
 builder works below the taps only. Clock gates whose registers spread over
 more than 500 um are copied by location, since one capture gate alone put
-1.5 ns of tree below itself. Macro clock pins are leaves of the same tree as the registers that
-exchange data with them.
+1.5 ns of tree below itself. The copies grow in number until no copy's
+registers span more than 500 um, because one wide copy gets a deeper tree
+and sets the latency that every other branch is padded to. Macro clock pins
+are leaves of the same tree as the registers that exchange data with them.
+The trunk and its branches as built are drawn in ``doc/clock_trunk.png``.
 
 The insertion limit is 3.5 ns at the slow corner, to match the front end's
 tree, with 0.6 ns of skew. A clkbuf_16 trunk takes about 0.5 ns/mm, so the

@@ -1,14 +1,14 @@
 Hand-off views
 ==============
 
-``make handoff`` was run on the signed-off layout in ``build/flow`` (routed
-netlist md5 33906936) into a fresh folder, with the flow's results marked old
-(``-o`` on ``final.odb``, ``final.def``, ``final.gds`` and ``final.v``) so that
-the routed design stayed as it was. The run took 220 s on four threads, about
-90 s of it for writing the views. Each view was then read back in a tool
-session of its own: OpenSTA (``sta``) for the timing views, the netlist and
-the parasitics, the KLayout Python module for the GDS, and plain Python for the
-LEF and the first file check. Every check passed. ``make handoff-check-bad-input`` then showed
+``make handoff`` builds the views from the routed design and reads each one
+back in a tool session of its own: the timer for the timing views, the
+netlist and the parasitics, the KLayout Python module for the GDS, and plain
+Python for the LEF and the first file check. The figures below come from the
+closure run (``make signoff`` on commit 3883ec1 from a fresh clone, record
+``07_closure``), in which every check passed. The checks and their bad inputs
+were first run on the layout of a385c98, where ``make handoff`` from a clean
+folder took 220 s on four threads, and ``make handoff-check-bad-input`` showed
 each check failing on a bad input.
 
 Files and checks
@@ -33,7 +33,7 @@ Files and checks
      - Top cell and boundary against the DEF. No empty cell. Each SRAM drawn
        exactly as in the kit's GDS, and placed where the DEF places it. Every
        pin shape also on datatype 20. met5 only on the supply pins.
-     - pass (526 cells, 4 + 4 SRAMs, 380 pin shapes)
+     - pass (516 cells, 4 + 4 SRAMs, 380 pin shapes)
    * - ``scheldt_cal.<corner>.lib`` (3)
      - Read in the timer. Pins equal to the netlist's, corner conditions,
        clock-to-output falling from ss to ff. An arc for every port, with
@@ -47,11 +47,11 @@ Files and checks
    * - ``scheldt_cal.<corner>.spef`` (3)
      - Read against the netlist with no unknown net. The insertion rebuilt
        from it.
-     - pass (39,173 nets)
+     - pass (39,526 nets)
    * - ``clock_insertion.txt``
      - Every clock and corner present. Every row rebuilt from the netlist and
        the parasitics alone within 1%.
-     - pass (at most 0.22% apart, ff clk_ring)
+     - pass (at most 0.31% apart, ff clk_ring)
    * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``
      - Equal to the committed constraints.
      - pass
@@ -77,13 +77,13 @@ these three need no arc. The other 246 ports have theirs.
 
 .. code-block:: text
 
-   reference clk_core  0.152 ns at the pin + 3.004 ns mean insertion = 3.156 ns
+   reference clk_core  0.152 ns at the pin + 2.960 ns mean insertion = 3.112 ns
    PASS  view ss_100C_1v60 arcs                       246 ports with their arcs
-   PASS  budget ss_100C_1v60 clk_core inputs setup    +2.264 ns worst, trim_ready, 42 ports
-   PASS  budget ff_n40C_1v95 clk_core inputs hold     +0.237 ns worst, ref_data[29], 42 ports
-   PASS  budget ff_n40C_1v95 clk_core outputs hold    +0.309 ns worst, dither_chip[4], 153 ports
-   PASS  budget ss_100C_1v60 clk_obs inputs hold      +0.621 ns worst, obs_data[5], 25 ports
-   PASS  insertion ff_n40C_1v95 clk_ring registers    234 sinks, 0.402 0.405 0.408 ns, 0.22% from the table (234 0.402 0.405 0.407)
+   PASS  budget ss_100C_1v60 clk_core inputs setup    +2.115 ns worst, trim_ready, 42 ports
+   PASS  budget ff_n40C_1v95 clk_core inputs hold     +0.247 ns worst, ref_data[4], 42 ports
+   PASS  budget ff_n40C_1v95 clk_core outputs hold    +0.294 ns worst, dither_chip[31], 153 ports
+   PASS  budget ss_100C_1v60 clk_obs inputs hold      +0.747 ns worst, obs_data[23], 25 ports
+   PASS  insertion ff_n40C_1v95 clk_ring registers    234 sinks, 0.410 0.415 0.418 ns, 0.31% from the table (234 0.409 0.414 0.417)
 
 .. list-table:: Worst port slack at the top level, from the views
    :header-rows: 1
@@ -93,29 +93,29 @@ these three need no arc. The other 246 ports have theirs.
      - tt setup / hold (ns)
      - ff setup / hold (ns)
    * - clk_core inputs
-     - +2.264 / +0.784
-     - +4.076 / +0.385
-     - +4.780 / +0.237
+     - +2.115 / +0.836
+     - +4.036 / +0.403
+     - +4.771 / +0.247
    * - clk_core outputs
-     - +3.466 / +1.085
-     - +4.626 / +0.513
-     - +5.106 / +0.309
+     - +3.728 / +1.021
+     - +4.796 / +0.485
+     - +5.204 / +0.294
    * - clk_obs inputs
-     - +5.331 / +0.621
-     - +6.018 / +0.711
-     - +6.293 / +0.763
+     - +5.522 / +0.747
+     - +6.121 / +0.732
+     - +6.361 / +0.767
    * - clk_ring inputs
-     - +27.975 / +0.613
-     - +28.696 / +0.350
-     - +29.034 / +0.255
+     - +28.102 / +0.557
+     - +28.659 / +0.310
+     - +29.105 / +0.221
    * - clk_ring outputs
-     - +27.737 / +1.684
-     - +28.674 / +0.764
-     - +29.037 / +0.439
+     - +27.565 / +1.682
+     - +28.586 / +0.768
+     - +28.985 / +0.445
 
 The reference leaves out the growth of the insertion with the driver's slew
 at the pin, which the block's own timing includes: about 0.10 ns for
-clk_core and 0.35 ns for clk_ring at ss, 0.03 and 0.07 ns at ff. Input setup
+clk_core and 0.35 ns for clk_ring at ss, 0.03 and 0.07 ns at ff, on the layout of a385c98. Input setup
 and output hold are that much smaller than the table shows, which leaves
 every figure positive.
 
@@ -189,10 +189,9 @@ Not checked
 - The views against the block's flat timing across its boundary. The budget
   check times the views alone.
 - Timing in ``shift`` and ``capture`` from views, since there are none. The
-  resolved test-mode constraints were not read back in a timer. The
-  signed-off layout was built and signed off before the capture constraints
-  existed, so its timing in ``capture`` is not shown.
+  resolved test-mode constraints were not read back in a timer. The block's
+  own timing in ``capture`` is in the record ``08_hold_classes``.
 - ``scheldt_cal.power.v`` beyond its supply nets.
-- The insertion with a buf_2 at the clock pins, quoted in the integration
-  notes from a measurement on the same layout, not rebuilt here.
+- The insertion with a buf_2 at the clock pins, which the integration notes
+  take from the block's own clock check, not from the views.
 - Metal density, and the SRAM paths, which rest on typical views.

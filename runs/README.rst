@@ -74,7 +74,44 @@ compares against.
      - 0
      - 0
      - 466,016
+   * - 05_mutants
+     - testbench of 754aec7 on the layout of a385c98
+     - bench, mutants and coverage
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 06_handoff
+     - layout of a385c98, then the closure layout
+     - hand-off views and their checks
+     - +2.115 (top-level port setup from the views)
+     - 0
+     - +0.221 (top-level port hold from the views)
+     - not run
+     - not run
+     - not measured
+   * - 07_closure
+     - 3883ec1, fresh clone, empty build folder
+     - make signoff, whole sign-off run with --record
+     - +1.35
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 465,962
+   * - 08_hold_classes
+     - closure layout (3883ec1)
+     - own hold check by class, three modes, ss, tt, ff
+     - not timed
+     - not timed
+     - +0.089 (scan, shift at ff)
+     - not run
+     - not run
+     - 465,962
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. One followed: the overflow run of ``05_mutants`` failed on
+the frozen RTL, and ``cal_obs_fifo`` was changed at commit 754aec7.

@@ -8,74 +8,117 @@ correlates the residual's magnitude with each trim's code in 21 correlator
 lanes, and steps each trim against its gradient. The block is one flat level,
 `scheldt_cal`, in sky130hd at 78.75 MHz with eight SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Routed layout, standard cells coloured by unit, with the clk_core trunk](doc/layout.png)
 
 ## Targets and results
 
-Measured on the layout of commit a385c98 (RTL frozen at da22506, 21 lanes):
-sign-off figures from the third whole run of the sign-off command, which
-gave SIGNOFF PASS and is recorded in [runs/04_signoff.rst](runs/04_signoff.rst), own figures from `make
-check-routed` and `make sim-checks` on the same layout. Timing is at the slow
-corner (ss, 100 C, 1.60 V) unless noted. The SRAMs have typical views only,
-so their paths, power and IR drop are estimates.
+Measured on the layout of commit 3883ec1, built by `make signoff` from a
+fresh clone with an empty build folder (the closure run,
+[runs/07_closure.rst](runs/07_closure.rst)). Sign-off figures are from that
+run's whole sign-off run, which ended SIGNOFF PASS; own figures are from
+`make check-routed`, `make sim-checks` and `make handoff` in the same run.
+Timing is at the slow corner (ss, 100 C, 1.60 V) unless noted. The SRAMs
+have typical views only, so their paths, power and IR drop are estimates.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| Clock | 78.75 MHz (12.698 ns) | setup slack +1.66 ns, func at ss | sign-off |
-| Hold, both modes, ss and ff | 0 ns | +0.131 ns worst | sign-off |
-| Hold at tt, both modes | 0 ns | +0.230 ns func, +0.220 ns shift | own script |
-| Hold buffers | 8% of standard-cell area | 0.44% (408 cells, 2,033 um2) | own script |
-| clk_core insertion at ss | 3.5 ns | 3.13 to 3.39 ns registers, 3.14 to 3.38 ns macro clock pins | own script |
-| Skew per domain | 0.6 ns | clk_core 0.26, clk_obs 0.06, clk_ring 0.01 ns; three trees in shift 0.33 ns | own script |
+| Clock | 78.75 MHz (12.698 ns) | setup slack +1.35 ns, func at ss | sign-off |
+| Hold, func and shift, ss and ff | 0 ns | +0.139 ns worst (ff) | sign-off |
+| Hold at tt, func, shift and capture | 0 ns | +0.260 ns func, +0.160 ns shift and capture | own script |
+| Hold by class, three modes, ss, tt and ff | 0 ns | met in all 51 class, mode and corner cells; worst +0.089 ns (scan, shift at ff) | own script |
+| Hold buffers | 8% of standard-cell area | 0.39% (371 cells, 1,834 um2) | own script |
+| clk_core insertion at ss | 3.5 ns | 3.06 to 3.34 ns registers, 3.11 to 3.28 ns macro clock pins | own script |
+| Skew per domain | 0.6 ns | clk_core 0.28, clk_obs 0.05, clk_ring 0.02 ns; three trees in shift 0.52 ns | own script |
 | Starting utilization | 46%, 1.6:1 | 46.00% at 1.584:1 (47.85% routed) | own script, CI check |
+| Outline | 5,360,000 um2 | 5,350,700 um2 (2,871.78 x 1,863.2 um) | sign-off |
+| SRAM input slew | 0.5 ns | 0.37 ns at ss, 0.15 ns at ff | sign-off (limit), own script (figure) |
+| Gray pointer bit spread | 6.349 ns | 0.90 ns at ss, 0.26 ns at ff | own script |
 | Port budgets, slew, capacitance | specification's limits | met | sign-off |
-| Static IR drop per rail | 3% | 0.04% VGND, 0.03% VPWR, fed at the met5 supply pins | sign-off |
-| Power, sustained workload | | 110.7 mW (SRAMs at 3 mW each) | sign-off |
+| Static IR drop per rail | 3% | 0.037% VGND, 0.036% VPWR, fed at the met5 supply pins | sign-off |
+| Power, sustained workload | | 111.2 mW (SRAMs 53.7 mW) | sign-off |
 | DRC, LVS | clean | clean | sign-off |
-| Block period | 2,048 cycles | 1,536 cycles | bench |
-| Trim update after the last pass | 140 cycles | 133 cycles | bench |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off |
-| Logic cells | about 36,000 planned | 32,678 synthesized | sign-off |
+| Block period | 1,536 cycles | 1,536 cycles | sign-off (bench) |
+| Trim update after the last pass | 140 cycles | 133 cycles | sign-off (bench) |
+| Coverage | 90% of lines and branches | 100% of lines and branches (one unreachable arm excluded) | sign-off |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 (85%) | sign-off |
+| Logic cells | about 36,000 planned | 32,728 synthesized, 8,263 registers | sign-off |
 | Scan chains | 8, one clock each | chains 0 to 4 of 1,266 cells, 5 of 1,267, 6 of 432, 7 of 234, all shift clean | own script |
 | Control outputs after reset | never unknown | none unknown, RTL and netlist | own script |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, insertion | all written and read back clean (`make handoff`) | own script |
 
-## Status
+## Exit criteria
 
-The RTL is frozen at commit da22506. The layout of commit a385c98 was built
-from a clean flow folder by `make route`, and the whole sign-off run on it
-ended SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels and faults
-had nothing to judge), with the checks of commit b9d5491. The project's own scripts pass on the same layout: clock
-insertion and skew, hold-buffer share, hold at tt, utilization, scan shift
-through all eight chains and the four-state reset simulation.
-No sign-off item is pending, so there is no `signoff/pending` file.
+- **Sign-off passes.** The closure run's whole sign-off run ended SIGNOFF
+  PASS: 28 checks passed; `lock` had no locked copy to compare in the fresh
+  clone (it passes in the working checkout), and `frozen`, `rebuilt`,
+  `levels`, `faults` and `record` (which wrote the figures) had nothing to
+  judge. No item is pending, so there is no `signoff/pending` file.
+- **Hold at tt and the hold-buffer share, from the project's own scripts.**
+  `make check-routed` on the routed design: hold at tt +0.260 ns in `func`,
+  +0.160 ns in `shift` and `capture`; hold met in every class, mode and
+  corner ([runs/08_hold_classes.rst](runs/08_hold_classes.rst)); hold buffers
+  0.39% of the standard-cell area against 8%. Each script failed as it should
+  on a bad input (`make check-routed-bad-input`).
+- **Hand-off.** `make handoff` writes GDS, LEF, Liberty and SPEF for ss, tt
+  and ff, the netlist, the constraints of `func`, `shift` and `capture`, and
+  the measured clk_core insertion (`clock_insertion.txt`), and reads each view
+  back in a session of its own
+  ([runs/06_handoff.rst](runs/06_handoff.rst)). The integration notes are
+  [doc/integration.rst](doc/integration.rst).
 
-Open, with their causes:
+## Release 1.0
 
-- Seven mutants survive although both mutant bars are met: 18, 24 and 29 of
-  the draw over all modules (the obs clock mux's scan input, an extra
-  trim-state read select, a replay start in a middle pass) and 90, 95, 99 and
-  103 of the control draw. None has a better test yet.
+Release 1.0 is the design of the closure run: RTL, constraints and flow of
+commit 3883ec1, whose layout signed off with SIGNOFF PASS in
+[runs/07_closure.rst](runs/07_closure.rst). The release runs on it, a
+`make signoff` from a fresh clone and a `signoff run --release`, are recorded
+in [runs/09_release.rst](runs/09_release.rst).
+
+Closed: the specification's limits at RTL freeze (1,536 cycles a block, the
+outline), every SRAM input held to 0.5 ns of slew, the Gray pointers bounded
+to half a period with their bit spread measured, the scan capture cycle
+constrained, repaired and checked for hold, the hold analysis by class, the
+hand-off views with a check of each, the integration notes, and a fault of
+the FIFO's overflow flag across a core reset, found by a new test and fixed
+in the RTL.
+
+Open, with their figures and causes:
+
+- Five mutants survive although both mutant bars are met: 24, 29 (all
+  modules), 90 and 99 (control) change nothing at the ports and registers
+  that the specification defines, and 95 (control) changes only the cycle
+  timing of overflow reports, which the specification leaves open
+  ([runs/05_mutants.rst](runs/05_mutants.rst)).
 - In the reference model's long runs the trims of the segments that switch
   least (0 to 9 and 53 to 62) walk at random, by up to 1.0 LSB in 27,000
   blocks, because their gradients are mostly noise. Neither a leak nor an
   update gate is built ([doc/model.rst](doc/model.rst)).
-- The bench's convergence check uses plant errors 8 times (current) and 4
+- The testbench's convergence check uses plant errors 8 times (current) and 4
   times (delay) the reference model's, so that it converges within its time;
   the bit-exact comparison of every trim word does not depend on them.
-- clk_obs insertion is 1.6 ns at ss, where the plan asked for about 1.0 ns;
-  hold at the obs inputs is met.
-- The sign-off command did not check metal density, and it treats the SRAMs
-  as black boxes in DRC and LVS. Timing, power and IR drop through the SRAMs
+- clk_obs insertion is 1.45 ns (mean, ss) where the plan asked for about
+  1.0 ns; hold at the obs inputs is met with +0.75 ns at the top level.
+- The kit's scan flip-flops check hold on D and SCD in every mode, so
+  `shift` and `capture` time the same paths, and `func` the SCD hops too.
+  That is pessimistic and costs a few hold buffers; no exception separates
+  them.
+- The sign-off command does not check metal density, and treats the SRAMs as
+  black boxes in DRC and LVS. Timing, power and IR drop through the SRAMs
   rest on their typical views and are estimates.
 - The split of the 3% IR budget between this block and the top level
-  (1.5% each, [doc/integration.rst](doc/integration.rst)) is a proposal.
+  (1.5% each, [doc/integration.rst](doc/integration.rst)) is a proposal, and
+  the hand-off views have not been used in a top-level run.
+- In a fresh clone the sign-off command's `lock` check has no locked copy of
+  the limits to compare and reports N/A; in the working checkout it passes.
+
+## Documents
 
 The specification is [doc/plan.rst](doc/plan.rst) with the ports and
 registers in [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst), the reference model's study
 [doc/model.rst](doc/model.rst) and the integration notes
-[doc/integration.rst](doc/integration.rst). Run records are in
+[doc/integration.rst](doc/integration.rst). The clock trunk as built is drawn
+in [doc/clock_trunk.png](doc/clock_trunk.png). Run records are in
 [runs/](runs/README.rst).
 
 ## Building and testing
@@ -85,10 +128,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test, the sign-off command's `lock`, `design`,
-`bench` and `mutants` checks, synthesis and the layout flow through global
-placement with the floorplan and scan check (and that check on a bad input),
-equivalence of the placed netlist with the RTL, and the early sign-off run on
-the placed design. It ends with a line `N passed, N failed`.
+`bench`, `mutants` and `coverage` checks, synthesis and the layout flow
+through global placement with the floorplan and scan check (and that check on
+a bad input), equivalence of the placed netlist with the RTL, and the early
+sign-off run on the placed design. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -96,10 +139,14 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make route` | the flow from synthesis to the routed design and GDS in `build/flow/` |
-| `make check-routed` | own checks on the routed design: clock insertion and skew, hold buffers, hold at tt, utilization |
+| `make check-routed` | own checks on the routed design: clock insertion and skew, hold buffers, hold at tt in the three modes, hold by class, utilization, Gray pointer spread |
+| `make check-routed-bad-input` | each of those checks on a bad input, where it must fail |
 | `make sim-checks` | scan shift through every chain and the four-state reset simulation of the routed netlist |
-| `make signoff` | everything from a clean checkout to GDS, then a whole sign-off run and the own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the clock insertion file in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the clock insertion file in `build/handoff/`, each view read back and checked |
+| `make handoff-views-check` | the view checks alone, on the files in `build/handoff/` |
+| `make sram-slew` | the worst slew at each class of SRAM input at ss and ff |
+| `make layout-picture`, `make clock-trunk-picture` | `doc/layout.png` and `doc/clock_trunk.png` from the routed design |
+| `make signoff` | everything from a clean checkout to GDS, the own checks, the hand-off, then a whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `build/` should be a link to a folder with room for a few GB (the flow's
 databases and the sign-off reports).
@@ -107,9 +154,9 @@ databases and the sign-off reports).
 The project needs the tools of the chip machine: the sign-off command
 `signoff` (version 1.6d), which is the project's sign-off and is used as it
 is, the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator and
-Python 3 with NumPy, and the sky130A kit (sky130_fd_sc_hd and
-sky130_sram_macros) under `$PDK_ROOT`.
+[tools/README.rst](tools/README.rst), OpenROAD, KLayout (with its Python
+module), Verilator and Python 3 with NumPy, and the sky130A kit
+(sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`.
 
 ## Repository
 
@@ -120,10 +167,10 @@ sky130_sram_macros) under `$PDK_ROOT`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the DAC plant and the OFDM traffic |
 | `tests/` | generated test inputs (`tests/cases/`) and the own simulation benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout scripts, one per stage |
-| `scripts/` | own checks and measurement scripts |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes |
+| `flow/` | the layout scripts, one per stage, and the hand-off |
+| `scripts/` | own checks, measurement and picture scripts |
 | `tools/` | tool commands, the synthesis script, versions |
-| `signoff/` | sign-off configuration, the specification's limits, pending items |
-| `doc/` | specification, interface, design review, model study, integration notes |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review, model study, integration notes, pictures |
 | `runs/` | run table and run records |
