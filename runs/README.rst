@@ -110,6 +110,24 @@ compares against.
      - not run
      - not run
      - 465,962
+   * - 09_release, make signoff
+     - 0a4881c, fresh clone, empty build folder
+     - make signoff, whole sign-off run
+     - +1.35
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 465,962
+   * - 09_release, --release
+     - layout of that run, checks of 0a4881c
+     - whole sign-off run at the release bars
+     - +1.35
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 465,962
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

@@ -68,11 +68,17 @@ have typical views only, so their paths, power and IR drop are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the design of the closure run: RTL, constraints and flow of
-commit 3883ec1, whose layout signed off with SIGNOFF PASS in
-[runs/07_closure.rst](runs/07_closure.rst). The release runs on it, a
-`make signoff` from a fresh clone and a `signoff run --release`, are recorded
-in [runs/09_release.rst](runs/09_release.rst).
+Release 1.0 is commit 0a4881c. Its RTL, constraints and flow are those of
+the closure run (commit 3883ec1, [runs/07_closure.rst](runs/07_closure.rst)),
+and the layout is the same, byte for byte in the DEF. It is signed off by two
+runs, recorded in [runs/09_release.rst](runs/09_release.rst):
+
+- `make signoff` on 0a4881c from a fresh clone with an empty build folder:
+  SIGNOFF PASS, 29 checks passed, with the `record` check's 17 figures
+  within 2% of the closure run's (all equal), and every own check passing.
+- `signoff run signoff/scheldt_cal.toml --release` on that run's layout, from
+  the working checkout of 0a4881c: SIGNOFF PASS, 30 checks passed, `lock`
+  and `record` among them, with nothing open.
 
 Closed: the specification's limits at RTL freeze (1,536 cycles a block, the
 outline), every SRAM input held to 0.5 ns of slew, the Gray pointers bounded
@@ -102,8 +108,9 @@ Open, with their figures and causes:
   `shift` and `capture` time the same paths, and `func` the SCD hops too.
   That is pessimistic and costs a few hold buffers; no exception separates
   them.
-- The sign-off command does not check metal density, and treats the SRAMs as
-  black boxes in DRC and LVS. Timing, power and IR drop through the SRAMs
+- The sign-off command does not check metal density, treats the SRAMs as
+  black boxes in DRC and LVS, and holds the clock trunk's non-default-rule
+  nets to the LEF's spacing rather than to the rule's. Timing, power and IR drop through the SRAMs
   rest on their typical views and are estimates.
 - The split of the 3% IR budget between this block and the top level
   (1.5% each, [doc/integration.rst](doc/integration.rst)) is a proposal, and
