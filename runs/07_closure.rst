@@ -12,7 +12,6 @@ minutes and ended:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 17 s
@@ -44,6 +43,10 @@ minutes and ended:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS scheldt_cal: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The ``lock`` check had no locked copy of the specification's limits to
+compare in the fresh clone, so it reported not applicable; in the working
+checkout it passes.
 
 The routed DEF of the run is byte for byte the one that the same commit gave
 in the working folder before it (md5 aeaa93e3), so the flow repeats.

@@ -39,7 +39,7 @@ have typical views only, so their paths, power and IR drop are estimates.
 | DRC, LVS | clean | clean | sign-off |
 | Block period | 1,536 cycles | 1,536 cycles | sign-off (bench) |
 | Trim update after the last pass | 140 cycles | 133 cycles | sign-off (bench) |
-| Coverage | 90% of lines and branches | 100% of lines and branches (one unreachable arm excluded) | sign-off |
+| Coverage | 90% of lines and branches | 100% of lines and branches (the configuration excludes one source line, the unreachable hold arm of `cal_registers`, which counts as two points, its line and its branch) | sign-off |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 (85%) | sign-off |
 | Logic cells | about 36,000 planned | 32,728 synthesized, 8,263 registers | sign-off |
 | Scan chains | 8, one clock each | chains 0 to 4 of 1,266 cells, 5 of 1,267, 6 of 432, 7 of 234, all shift clean | own script |
