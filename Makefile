@@ -280,3 +280,5 @@ sim-checks-bad-input: $(SIM_NETLIST)
 
 include flow/handoff.mk
 include project.mk
+include eco.mk
+include flow/eco_stage.mk
