@@ -11,7 +11,9 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
-# everything from the checkout to GDS, the own checks, then the whole sign-off run
+# everything from the checkout to GDS, the own checks, then the whole sign-off
+# run, for release 1.0 and then for the update gate's ECO on its layout. A
+# failed ECO layout leaves out what would judge it, rather than build it again.
 signoff: route
 	@status=0; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
@@ -19,6 +21,16 @@ signoff: route
 	$(MAKE) --no-print-directory sim-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	if $(MAKE) --no-print-directory eco-route; then \
+	    $(MAKE) --no-print-directory eco-check-routed || status=1; \
+	    $(MAKE) --no-print-directory eco-check-routed-bad-input || status=1; \
+	    $(MAKE) --no-print-directory eco-sim-checks || status=1; \
+	    $(MAKE) --no-print-directory eco-handoff || status=1; \
+	    $(MAKE) --no-print-directory eco-equiv-final || status=1; \
+	    $(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	else \
+	    echo "the ECO layout failed: its checks, hand-off, equivalence and sign-off run were left out" >&2; status=1; \
+	fi; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # landing checks: function group, flow to global placement, equivalence,
-# early sign-off and the floorplan check
+# early sign-off, the floorplan check, and the update gate's bench and
+# the equivalence of its synthesized netlist
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -32,6 +33,11 @@ function_group() {
     signoff run signoff/scheldt_cal.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 8
 }
 
+eco_function_group() {
+    make eco-src &&
+    signoff run signoff/scheldt_cal_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function -j 8
+}
+
 early() {
     signoff run signoff/scheldt_cal.toml --early build/flow/03_global_place.def --out build/signoff/ci-early -j 8
 }
@@ -42,8 +48,10 @@ step flow make flow-ci
 step floorplan_bad_input make check-bad-input PLACED_DEF=build/flow/03_global_place.def
 step equivalence make equiv EQUIV_NETLIST=build/flow/03_global_place.v EQUIV_DIR=build/equiv_placed
 step early early
+step eco_function eco_function_group
+step eco_equivalence make eco-equiv
 
-for name in function early; do
+for name in function early eco_function; do
     if [ -f "build/ci/$name.log" ] && ! verdict "build/ci/$name.log"; then
         echo "$name: no passing verdict line"
     fi
