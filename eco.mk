@@ -61,28 +61,32 @@ endif
 
 eco-synth: $(ECO_NETLIST)
 
-eco-equiv: $(ECO_DESIGN_JSON)
+eco-equiv: $(ECO_DESIGN_JSON) $(ECO_NETLIST)
 	+$(ECO_MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv
 
-eco-equiv-final: $(ECO_DESIGN_JSON) $(ECO_FLOW)/final.v
-	+$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_DIR=$(ECO_DIR)/equiv_final
+# the layout's netlist against the patch's synthesis, which eco-equiv proves
+# equal to the patched rtl
+eco-equiv-final: eco-equiv $(ECO_FLOW)/final.v
+	+$(ECO_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO_FLOW)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_final
 
 # Each proof must fail on a netlist whose first dither chip register takes a
 # constant 0. The proof of the unchanged netlist runs first, with the same
 # settings, so that the failure rests on the change.
 ECO_BAD_REGISTER := \\u_dither\.chip_q\[0\]\$$
-eco_equiv_bad = mkdir -p $(2); \
-    sed '/$(ECO_BAD_REGISTER)/,/);/s/\.D([^)]*)/.D(1'"'"'b0)/' $(1) > $(2)/netlist.v; \
-    if cmp -s $(1) $(2)/netlist.v; then echo "eco: no dither chip register to change in $(1)" >&2; exit 1; fi; \
-    if $(ECO_MAKE) equiv EQUIV_NETLIST=$(2)/netlist.v EQUIV_DIR=$(2) > $(2)/equiv.txt 2>&1; then \
-        echo "the equivalence check passed $(2)/netlist.v" >&2; exit 1; fi; \
-    echo "== $(notdir $(2)): failed as it should"; grep -v '^make\|^THREADS=\|^rm ' $(2)/equiv.txt | tail -n 3
+eco_equiv_bad = mkdir -p $(3); \
+    sed '/$(ECO_BAD_REGISTER)/,/);/s/\.D([^)]*)/.D(1'"'"'b0)/' $(2) > $(3)/netlist.v; \
+    if cmp -s $(2) $(3)/netlist.v; then echo "eco: no dither chip register to change in $(2)" >&2; exit 1; fi; \
+    if $(ECO_MAKE) $(1) > $(3)/equiv.txt 2>&1; then \
+        echo "the equivalence check passed $(3)/netlist.v" >&2; exit 1; fi; \
+    echo "== $(notdir $(3)): failed as it should"; grep -v '^make\|^THREADS=\|^rm ' $(3)/equiv.txt | tail -n 3
 
 eco-equiv-bad-input: eco-equiv
-	@$(call eco_equiv_bad,$(ECO_NETLIST),$(ECO_DIR)/equiv_bad_input)
+	@$(call eco_equiv_bad,equiv EQUIV_NETLIST=$(ECO_DIR)/equiv_bad_input/netlist.v EQUIV_DIR=$(ECO_DIR)/equiv_bad_input,\
+	    $(ECO_NETLIST),$(ECO_DIR)/equiv_bad_input)
 
 eco-equiv-final-bad-input: eco-equiv-final
-	@$(call eco_equiv_bad,$(ECO_FLOW)/final.v,$(ECO_DIR)/equiv_final_bad_input)
+	@$(call eco_equiv_bad,equiv-layout LAYOUT_NETLIST=$(ECO_DIR)/equiv_final_bad_input/netlist.v \
+	    LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_final_bad_input,$(ECO_FLOW)/final.v,$(ECO_DIR)/equiv_final_bad_input)
 
 # Own checks and hand-off on the eco layout, by release 1.0's targets run on
 # $(ECO_FLOW). The layout's files are passed to that make as old, because the

@@ -16,10 +16,11 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the new registers and gates, then the release 1.0 gates of the changed cones that
-# the change removes (listed by the stage in eco_frozen_except.txt for this patch)
+# the new registers, then the release 1.0 gates that the change removes, as the
+# stage listed them in eco_frozen_except.txt on its first routed run of this
+# patch; the removed gates are to be listed again from the stage's next routed run
 except = [
-  "eco_*", "g_lane*.u_lane.count_first_q*", "g_lane*.u_lane.drain_current_q[30]*", "g_lane*.u_lane.drain_delay_q[30]*", "g_lane*.u_lane.off_count_q*", "g_lane*.u_lane.off_increment_q*",
+  "g_lane*.u_lane.count_first_q*", "g_lane*.u_lane.drain_current_q[30]*", "g_lane*.u_lane.drain_delay_q[30]*", "g_lane*.u_lane.off_count_q*", "g_lane*.u_lane.off_increment_q*",
   "g_lane*.u_lane.on_count_q*", "g_lane*.u_lane.on_increment_q*", "g_lane*.u_lane.toggle_count_q*", "g_lane*.u_lane.toggle_increment_q*", "u_registers.update_gate_q*", "u_sequencer.lane_gate_q*",
   "u_sequencer.replay_gate_q*", "rebuffer691", "rebuffer1318", "rebuffer2498", "rebuffer2617", "rebuffer2664",
   "rebuffer4345", "rebuffer4346", "rebuffer4347", "rebuffer4348", "rebuffer4567", "rebuffer4599",
@@ -63,7 +64,7 @@ except = [
   "_48448_", "_48449_", "_48450_", "_48451_", "_48452_", "_48453_",
   "_48454_", "_48456_", "_48458_", "_48459_", "_48460_", "_48462_",
 ]
-reason = "eco_* are the gates of the changed cones taken in from the patched netlist, with the repair and hold buffers of the change; the counters, increments, restart copies, held marks (bit 30 of the drain registers), the UPDATE_GATE register and its two sequencer copies are the registers that the update gate adds, and so the clock tree gains them as sinks; the numbered cells are release 1.0 gates of the changed cones that the change removes"
+reason = "the counters, increments, restart copies, held marks (bit 30 of the drain registers), the UPDATE_GATE register and its two sequencer copies are the registers that the update gate adds, and so the clock tree gains them as sinks; the numbered cells are release 1.0 gates of the changed cones that the change removes"
 
 [[mode]]
 name = "func"
@@ -127,18 +128,23 @@ module = "cal_registers"
 text = ["end else if (register_write) begin"]
 reason = "the configuration registers' clock gate opens only for a ring write, during a core reset, which takes priority, or with scan_en high, when the netlist's scan flip-flops shift instead of holding, so no functional input reaches the hold arm"
 
-# size of the change against release 1.0's layout, recorded
+# targets of the layout change, derived in the specification (Release 1.1 layout change)
 [[goal]]
 figure = "cells_added"
+max = 6400
 
 [[goal]]
 figure = "cells_removed"
+max = 450
 
 [[goal]]
 figure = "cells_resized"
+max = 200
 
 [[goal]]
 figure = "cells_moved"
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
+max = 8000
