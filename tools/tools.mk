@@ -78,3 +78,20 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.md5 $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_DIR)/pass
 
+# equivalence of a routed netlist with the synthesized netlist that it was built
+# from, which equiv proves equal to the RTL
+LAYOUT_NETLIST ?=
+LAYOUT_EQUIV_DIR ?= build/equiv_layout
+
+$(LAYOUT_EQUIV_DIR)/inputs.md5: tools-force
+	@test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST names no routed netlist" >&2; exit 1; }
+	@tools/stamp.sh $@ "$$($(EQUIV) --version)" -- $(LAYOUT_NETLIST) $(SYNTH_NETLIST) \
+	    tools/equiv_layout.sh tools/drop_port.py $(SLOW_LIB) $(MACRO_LIBS)
+
+$(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.md5 $(SYNTH_NETLIST)
+	rm -f $@
+	$(TOOL_ENV) tools/equiv_layout.sh $(LAYOUT_NETLIST) $(SYNTH_NETLIST) $(LAYOUT_EQUIV_DIR)/work
+	touch $@
+
+.PHONY: equiv-layout
+equiv-layout: $(LAYOUT_EQUIV_DIR)/pass
