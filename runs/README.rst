@@ -128,6 +128,24 @@ compares against.
      - 0
      - 0
      - 465,962
+   * - 10_update_gate, ECO run 1
+     - release 1.0 layout with the patch of 6d3048a
+     - ECO routed, partial sign-off run
+     - +0.050 (stage's own timing)
+     - 0
+     - met (stage's own timing)
+     - 0
+     - 0
+     - not measured
+   * - 10_update_gate, ECO run 2
+     - the same, cones rebuilt to registers
+     - detailed route, not closed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 163 router violations
+     - not measured
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

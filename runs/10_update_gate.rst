@@ -1,0 +1,167 @@
+Release 1.1: update gate, first ECO runs
+========================================
+
+Release 1.0 left one weakness of the function open: in the reference model's
+long runs the current trims of the segments that the traffic seldom switches
+(0 to 9 and 53 to 62) walked at random, by up to 1.0 LSB in 27,000 blocks,
+and nothing bounded the walk until a trim saturated. Release 1.1 adds an
+update gate and is built as a functional ECO on release 1.0's routed layout.
+This record gives the state reached so far. Release 1.1 is not signed off.
+
+The change
+----------
+
+The change is ``eco/update_gate.patch``, applied by make to a copy of release
+1.0's sources in ``build/eco/src``. Release 1.0's ``rtl/``, ``tb/``,
+``constraints/`` and ``flow/`` are unchanged, and ``make route`` rebuilt
+release 1.0's layout from them on commit b5bccb5 with a DEF of md5 aeaa93e3,
+the closure run's, in 7 minutes 40 seconds.
+
+Each lane counts, over the block's 1,024 instants, the instants at which its
+segment is on, off and toggles. A current trim is held (written back
+unchanged and still sent on the trim port) when its segment was on or off at
+fewer than ``CURRENT_MINIMUM`` instants, and a delay trim when it toggled at
+fewer than ``DELAY_MINIMUM``. Both are fields of the new register
+``UPDATE_GATE`` (0x0A), which resets to 0x0014 and gives release 1.0's words
+at 0. The specification's "Update gate" and "Release 1.1 layout change"
+sections and the model study in the patched ``doc/model.rst`` give the
+details.
+
+Model figures
+-------------
+
+Runs of 30,000 blocks, seeds 7, 8 and 9, *D* = 4, ``STEP_SHIFT`` 0, read at
+block 27,000, with "converged" meaning the value at block 8,000. Release 1.0
+against the gate at its reset value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Seed 7
+     - Seed 8
+     - Seed 9
+   * - Current excursion, segments 0 to 9 and 53 to 62
+     - 0.25 LSB
+     - 0.72 / 0.05
+     - 0.84 / 0.05
+     - 0.81 / 0.06
+   * - Delay excursion, same segments
+     - 0.20 ps
+     - 0.53 / 0.46, missed
+     - 0.61 / 0.65, missed
+     - 0.63 / 0.61, missed
+   * - Convergence time, blocks
+     - 10% slower at most
+     - 10,400 / 10,500
+     - 11,700 / 11,700
+     - 9,000 / 10,400, missed
+   * - Rms current error, segments 10 to 52
+     - 10% worse at most
+     - 0.348 / 0.352
+     - 0.367 / 0.362
+     - 0.330 / 0.335
+   * - Largest single current error
+     - no worse
+     - 1.27 / 0.94
+     - 1.37 / 0.93
+     - 0.99 / 0.99
+   * - Traffic error, mean of blocks 20,000 to 30,000
+     - no worse
+     - 0.296 / 0.294
+     - 0.305 / 0.305
+     - 0.307 / 0.313, missed
+
+The delay trims of those segments do not walk: their gradients sum only over
+toggles, so their noise grows with their information, and they keep
+converging slowly (28 of the 37 that moved by more than 0.1 ps in release 1.0
+ended nearer zero error). A delay gate stops that convergence, and the four
+delay settings tried (16/16, 0/16, 8/24, 16/24) cost 6.5 to 8% of traffic
+error; the best delay figure was 0.145 ps at 8/24, seed 7. The seed 9 misses
+come from that seed's common current error of segments 0 to 9 (-1.08 LSB),
+which release 1.0 corrected through those noisy gradients and the gate holds;
+current minimums of 16, 20 and 24 all hold it. A dead band (1,024 and 4,096)
+and a leak (shifts 10, 12 and 14) were rejected with the figures in the
+model study. These three targets stay open with their best figures.
+
+Testbench
+---------
+
+The patched bench has twelve runs: release 1.0's ten, bit-exact against the
+patched model's cases with the gate at its reset value, a ``gate`` run with
+trims held and stepped in one block and a ring write of ``UPDATE_GATE`` during
+a replay and an update, and an ``ungated`` run that writes 0 and compares
+release 1.0's words. The sign-off command's function group on the patched
+copy (``make ci``, step ``eco_function``, on commit 6d3048a in a fresh clone)
+passed: design, bench, mutants and coverage. Survivors 26, 90, 95 and 99 are
+of the same kinds as release 1.0's (``05_mutants``).
+
+ECO runs
+--------
+
+The patch synthesizes with release 1.0's script to 36,182 logic cells and
+9,004 registers (release 1.0: 32,716 and 8,263), 741 of them new. The stage
+(``make eco-route``, ``flow/eco/``) compares the two synthesized netlists,
+takes the changed and new registers' fan-in cones into release 1.0's routed
+database, removes dead gates, places the new cells with the rest locked,
+repairs, routes incrementally, repairs antennas, fills and writes GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells added
+     - Removed
+     - Moved
+     - Nets rerouted
+     - Router DRC
+     - Setup, func ss (stage)
+     - Result
+   * - 1, database nets reused by simulated value
+     - 4,024 (32 hold)
+     - 245
+     - 1
+     - 4,939
+     - 0
+     - +0.050 ns
+     - equiv failed
+   * - 2, cones rebuilt to registers
+     - 5,074 before repair
+     - 358
+     - not reached
+     - not reached
+     - 163
+     - not reached
+     - route did not close
+
+Run 1 routed clean in 7 minutes 20 seconds, and a sign-off run with
+``--only frozen,placement,antenna,slack,equiv,rtl,structure,goals`` passed
+structure, placement, slack and antenna. It failed ``equiv``:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 399 s
+           fail registers: 25 of 9004 registers' next states differ from the
+           synthesised netlist: u_registers.read_data_q[14], ...
+
+The stage had reused existing nets of the database wherever a new net had
+the same simulated value and support, and the sequencer's replay start
+enable was matched to a net that differs from it only in states that the
+random patterns missed, so ``replay_gate_q`` and ``lane_gate_q`` loaded at
+the wrong time. ``frozen`` failed only on an exception that matched nothing.
+Run 2 switched the reuse off and rebuilt every cone down to registers,
+ports and named cells: 4,333 gates, 358 release 1.0 gates removed, and the
+detailed route ended with 163 violations (li1 and met1 shorts and spacing
+around the lanes), so extraction stopped.
+
+Open
+----
+
+- The ECO stage must take the cones in without wrong reuse and route clean.
+  Then the whole ``make signoff`` (release 1.0 and the ECO), the own checks
+  and hand-off on the ECO layout, and ``signoff run --release`` on the ECO's
+  configuration are still to run.
+- The frozen table's list of removed release 1.0 gates is run 1's and must
+  be listed again from the stage's next routed run.
+- Three model targets are missed, with the figures and causes above.

@@ -97,8 +97,8 @@ Open, with their figures and causes:
   ([runs/05_mutants.rst](runs/05_mutants.rst)).
 - In the reference model's long runs the trims of the segments that switch
   least (0 to 9 and 53 to 62) walk at random, by up to 1.0 LSB in 27,000
-  blocks, because their gradients are mostly noise. Neither a leak nor an
-  update gate is built ([doc/model.rst](doc/model.rst)).
+  blocks, because their gradients are mostly noise. Release 1.0 has no leak
+  and no update gate; release 1.1, below, adds the gate.
 - The testbench's convergence check uses plant errors 8 times (current) and 4
   times (delay) the reference model's, so that it converges within its time;
   the bit-exact comparison of every trim word does not depend on them.
@@ -117,6 +117,34 @@ Open, with their figures and causes:
   the hand-off views have not been used in a top-level run.
 - In a fresh clone the sign-off command's `lock` check has no locked copy of
   the limits to compare and reports N/A; in the working checkout it passes.
+
+## Release 1.1, in progress
+
+Release 1.1 adds an update gate, so that a trim whose segment was on, or off,
+at nearly every instant of a block is not stepped in that block. It is built
+as a functional ECO on release 1.0's routed layout: the RTL, testbench,
+reference model, cases and specification change by the patch
+`eco/update_gate.patch`, which make applies to a copy in `build/eco/src`,
+and the layout change is the scripted stage in `flow/eco/` on release 1.0's
+routed database. Release 1.0's sources are unchanged and still rebuild its
+layout (DEF md5 aeaa93e3). Release 1.1 is not signed off; the state is
+recorded in [runs/10_update_gate.rst](runs/10_update_gate.rst).
+
+| Figure | Release 1.0 | Release 1.1 so far |
+|---|---|---|
+| Walk of current trims, segments 0 to 9 and 53 to 62, 27,000 blocks (model) | 0.72 to 0.84 LSB | 0.05 to 0.06 LSB (target 0.25) |
+| Delay trims of those segments (model) | 0.53 to 0.63 ps | 0.46 to 0.65 ps (target 0.20, missed) |
+| Traffic error, seeds 7, 8, 9 (model) | 0.296, 0.305, 0.307 LSB | 0.294, 0.305, 0.313 LSB (seed 9 missed) |
+| Synthesized logic cells, registers | 32,716, 8,263 | 36,182, 9,004 |
+| Bench, mutants, coverage (sign-off command, function group) | pass | pass, on the patched copy |
+| ECO layout | | first run routed clean, but its netlist differs from the patch's in 25 registers; the second did not route clean |
+| Whole sign-off run | SIGNOFF PASS | not run |
+
+Open: an ECO layout that is equal to the patch and routes clean, then the
+whole `make signoff` of both releases, the own checks and hand-off of the
+ECO layout, and the release bars of its configuration
+(`signoff/scheldt_cal_eco.toml`). Three model targets are missed, with their
+causes in the record.
 
 ## Documents
 
@@ -137,8 +165,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-test, the sign-off command's `lock`, `design`,
 `bench`, `mutants` and `coverage` checks, synthesis and the layout flow
 through global placement with the floorplan and scan check (and that check on
-a bad input), equivalence of the placed netlist with the RTL, and the early
-sign-off run on the placed design. It ends with a line `N passed, N failed`.
+a bad input), equivalence of the placed netlist with the RTL, the early
+sign-off run on the placed design, and for release 1.1 the same function
+group on the patched copy and the equivalence of the patch's synthesized
+netlist with the patched RTL. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -153,7 +183,10 @@ Other targets:
 | `make handoff-views-check` | the view checks alone, on the files in `build/handoff/` |
 | `make sram-slew` | the worst slew at each class of SRAM input at ss and ff |
 | `make layout-picture`, `make clock-trunk-picture` | `doc/layout.png` and `doc/clock_trunk.png` from the routed design |
-| `make signoff` | everything from a clean checkout to GDS, the own checks, the hand-off, then a whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from a clean checkout to GDS, the own checks, the hand-off, then a whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), for release 1.0 and then for the release 1.1 ECO |
+| `make eco-src`, `make eco-synth`, `make eco-equiv` | the patched copy, its synthesis, and its equivalence with the patched RTL |
+| `make eco-route` | the release 1.1 ECO on release 1.0's routed database, in `build/eco/flow` |
+| `make eco-check-routed`, `make eco-sim-checks`, `make eco-handoff`, `make eco-equiv-final` | the own checks, hand-off and equivalence of the ECO layout |
 
 `build/` should be a link to a folder with room for a few GB (the flow's
 databases and the sign-off reports).
@@ -175,9 +208,10 @@ module), Verilator and Python 3 with NumPy, and the sky130A kit
 | `model/` | the bit-exact reference model, the DAC plant and the OFDM traffic |
 | `tests/` | generated test inputs (`tests/cases/`) and the own simulation benches |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | the layout scripts, one per stage, and the hand-off |
+| `flow/` | the layout scripts, one per stage, the hand-off, and the ECO stage of release 1.1 (`flow/eco/`) |
 | `scripts/` | own checks, measurement and picture scripts |
 | `tools/` | tool commands, the synthesis script, versions |
+| `eco/` | the release 1.1 change as a patch of release 1.0's sources |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, model study, integration notes, pictures |
 | `runs/` | run table and run records |
