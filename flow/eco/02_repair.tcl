@@ -45,10 +45,10 @@ report_slack "after repair"
 
 set moving [legalize_changed $before]
 release_cells $held
-set renamed [rename_repairs $before]
+rename_repairs $before
 set nets [changed_nets $before $touched]
 destroy_wires $nets
-puts "repair: $moving cells new or resized, $renamed made by repair, [dict size $nets] nets to route again"
+puts "repair: $moving cells new or resized, [dict size $nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/eco_2_congestion.rpt
 

@@ -45,7 +45,7 @@ foreach inst $added {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   set added_area [expr {$added_area + $area}]
-  if {[regexp {__dlygate|__dlymetal} [$master getName]] || [string match eco_hold* [$inst getName]]} {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }
@@ -84,7 +84,7 @@ close $report
 puts [join [read_lines $::env(FLOW_DIR)/eco.rpt] \n]
 
 # names for the frozen comparison: each new register's group as a pattern that
-# no start cell matches, else the name itself, then every removed cell
+# no start cell matches, else the name itself, then the removed cells
 set patterns [dict create]
 foreach inst $added {
   set name [string map {\\ ""} [$inst getName]]
@@ -109,8 +109,9 @@ dict for {pattern names} $patterns {
     lappend except $pattern
   }
 }
+# removed diodes are no change to the comparison
 dict for {start_name entry} $start {
-  if {![dict exists $kept $start_name]} {
+  if {![dict exists $kept $start_name] && ![string match *__diode_* [lindex $entry 0]]} {
     lappend except [string map {\\ ""} $start_name]
   }
 }

@@ -147,7 +147,7 @@ def synthesized_boundary(netlist, directions):
 # random values on the leaves, the same in every netlist: a third of the bits
 # uniform, a third mostly low and a third mostly high, so that wide compares
 # and counters near their ends still show a difference
-WIDTH = 1536
+WIDTH = 6144
 MASK = (1 << WIDTH) - 1
 
 
@@ -169,6 +169,11 @@ class Values:
         self.directions = directions
         self.functions = functions
         self.memo = {}
+        self.supports = {}
+
+    def support(self, net):
+        self.of(net)
+        return self.supports[self.netlist.net(net)]
 
     def of(self, net):
         netlist = self.netlist
@@ -184,19 +189,24 @@ class Values:
             driver = netlist.drivers.get(current)
             if driver is None:
                 self.memo[current] = 0
+                self.supports[current] = frozenset()
             elif driver[0] == "port":
                 self.memo[current] = leaf_value("port", driver[1])
+                self.supports[current] = frozenset([("port", driver[1])])
             elif driver[0] in self.boundary:
                 name, pin = driver
                 if pin == "Q_N":
                     self.memo[current] = ~leaf_value(name, "Q") & MASK
+                    self.supports[current] = frozenset([(name, "Q")])
                 else:
                     self.memo[current] = leaf_value(name, pin)
+                    self.supports[current] = frozenset([(name, pin)])
             else:
                 name, pin = driver
                 master, pins = netlist.cells[name]
                 if function(master) == "sky130_fd_sc_hd__conb":
                     self.memo[current] = MASK if pin == "HI" else 0
+                    self.supports[current] = frozenset()
                     pending.pop()
                     continue
                 inputs = {p: netlist.net(n) for p, n in pins.items() if self.directions[master].get(p) != "OUTPUT"}
@@ -209,8 +219,50 @@ class Values:
                     sys.exit(f"netlist_diff: no function for {master}/{pin}")
                 scope = {p: self.memo[n] for p, n in inputs.items()}
                 self.memo[current] = eval(code, {}, scope) & MASK
+                self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs.values()))
             pending.pop()
         return self.memo[net]
+
+
+def near_constant(value):
+    ones = bin(value).count("1")
+    return ones < WIDTH // 64 or ones > WIDTH - WIDTH // 64
+
+
+class Structure:
+    """structural signatures, pin by pin, for values that random patterns
+    cannot tell apart"""
+
+    def __init__(self, netlist, boundary, directions):
+        self.netlist = netlist
+        self.boundary = boundary
+        self.directions = directions
+        self.memo = {}
+
+    def of(self, net):
+        netlist = self.netlist
+        pending = [netlist.net(net)]
+        while pending:
+            current = pending[-1]
+            if current in self.memo:
+                pending.pop()
+                continue
+            driver = netlist.drivers.get(current)
+            if driver is None:
+                key = ("undriven",)
+            elif driver[0] == "port" or driver[0] in self.boundary:
+                key = driver
+            else:
+                master, pins = netlist.cells[driver[0]]
+                inputs = {p: netlist.net(n) for p, n in pins.items() if self.directions[master].get(p) != "OUTPUT"}
+                waiting = [n for n in inputs.values() if n not in self.memo]
+                if waiting:
+                    pending.extend(waiting)
+                    continue
+                key = (function(master), driver[1], tuple(sorted((p, self.memo[n]) for p, n in inputs.items())))
+            self.memo[current] = hash(key)
+            pending.pop()
+        return self.memo[netlist.net(net)]
 
 
 def escaped(name):
@@ -264,16 +316,26 @@ def main():
 
     old_ends = endpoints(old, old_boundary - set(removed))
     new_ends = endpoints(new, new_boundary - set(added))
+    # an endpoint is unchanged when its value and support agree; a value that
+    # is nearly constant under the patterns must agree in structure as well
+    old_structure = Structure(old, old_boundary, directions)
+    new_structure = Structure(new, new_boundary, directions)
     changed = []
     for end, net in sorted(new_ends.items()):
-        if end not in old_ends or old_values.of(old_ends[end]) != new_values.of(net):
+        if end not in old_ends:
             changed.append(end)
-    clock_pins = [end for end in changed if end[0] != "port" and end[1] in SEQUENTIAL_PINS]
+            continue
+        value = new_values.of(net)
+        if (old_values.of(old_ends[end]) != value or old_values.support(old_ends[end]) != new_values.support(net) or
+                near_constant(value) and old_structure.of(old_ends[end]) != new_structure.of(net)):
+            changed.append(end)
+    clock_pins = [end for end in changed if end[0] != "port" and end[1] in ("CLK", "CLK_N")]
     if clock_pins:
         sys.exit(f"netlist_diff: the clock of {len(clock_pins)} cells changes, such as {clock_pins[:5]}")
 
-    # every net of the database by value; a register, macro or port first, then
-    # logic, then buffers, and hold delay cells last
+    # every net of the database by value and support, but for nearly constant
+    # values; a register, macro or port first, then logic, then buffers, and
+    # hold delay cells last
     def rank(driver):
         if driver[0] == "port" or driver[0] in start_boundary:
             return 0
@@ -289,8 +351,11 @@ def main():
         if driver[0] != "port" and function(start.cells[driver[0]][0]) == "sky130_fd_sc_hd__conb":
             continue
         value = start_values.of(net)
-        if value not in database or rank(driver) < rank(database[value]):
-            database[value] = driver
+        if near_constant(value):
+            continue
+        key = (value, start_values.support(net))
+        if key not in database or rank(driver) < rank(database[key]):
+            database[key] = driver
 
     # the new cones, from the endpoints back to nets that the database has
     gates = {}
@@ -304,7 +369,7 @@ def main():
         driver = new.drivers.get(net)
         if driver is None:
             sys.exit(f"netlist_diff: {net} has no driver in the new netlist")
-        value = new_values.of(net)
+        key = (new_values.of(net), new_values.support(net))
         if driver[0] == "port":
             reference = ("port", driver[1])
         elif driver[0] in added:
@@ -313,9 +378,9 @@ def main():
             reference = ("old", *driver)
         elif function(new.cells[driver[0]][0]) == "sky130_fd_sc_hd__conb":
             reference = ("tie", driver[1])
-        elif value in database:
+        elif key in database:
             reused["nets"] += 1
-            found = database[value]
+            found = database[key]
             reference = ("port", found[1]) if found[0] == "port" else ("old", *found)
         else:
             name, pin = driver

@@ -58,20 +58,20 @@ proc legalize_changed {before} {
   return $moving
 }
 
-# cells and nets that repair made take the patch's prefix
+# a cell that repair or the router made under the name of a cell that the
+# edit removed is renamed, or it would read as that cell moved; the others keep
+# their names, so that holdN still counts as a hold buffer
 proc rename_repairs {before} {
+  set start [dict create]
+  foreach line [read_lines $::env(FLOW_DIR)/eco_1_start.cells] {
+    dict set start [lindex $line 0] 1
+  }
   set renamed 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] && ![string match eco_* $name]} {
+    if {![dict exists $before $name] && [dict exists $start $name]} {
       $inst rename eco_$name
       incr renamed
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [regexp {^(net|split|rebuffer|hold|wire|max_cap|max_length|load_slew)[0-9]+$} [$net getName]]} {
-          $net rename eco_[$net getName]
-        }
-      }
     }
   }
   return $renamed
