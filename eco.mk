@@ -69,13 +69,22 @@ eco-equiv: $(ECO_DESIGN_JSON) $(ECO_NETLIST)
 eco-equiv-final: eco-equiv $(ECO_FLOW)/final.v
 	+$(ECO_MAKE) equiv-layout LAYOUT_NETLIST=$(ECO_FLOW)/final.v LAYOUT_EQUIV_DIR=$(ECO_DIR)/equiv_final
 
-# Each proof must fail on a netlist whose first dither chip register takes a
-# constant 0. The proof of the unchanged netlist runs first, with the same
-# settings, so that the failure rests on the change.
+# Each proof must fail on a netlist in which the gate that feeds the first
+# dither chip register has another function of the same pins (a nand2 in place
+# of an xnor2, say). The proof of the unchanged netlist runs first, with the
+# same settings, so that the failure rests on the change.
 ECO_BAD_REGISTER := \\u_dither\.chip_q\[0\]\$$
+define eco_bad_gate_pl
+BEGIN { %other = (xnor2 => "nand2", xor2 => "or2", nand2 => "nor2", nor2 => "nand2", and2 => "or2", or2 => "and2") }
+s/sky130_fd_sc_hd__(\w+?)_\d+(\s+\S+\s*\([^;]*\.[XY]\(\Q$$ENV{NET}\E\))/exists $$other{$$1} ? "sky130_fd_sc_hd__$$other{$$1}_1$$2" : $$&/e
+endef
+export eco_bad_gate_pl
+
 eco_equiv_bad = mkdir -p $(3); \
-    sed '/$(ECO_BAD_REGISTER)/,/);/s/\.D([^)]*)/.D(1'"'"'b0)/' $(2) > $(3)/netlist.v; \
-    if cmp -s $(2) $(3)/netlist.v; then echo "eco: no dither chip register to change in $(2)" >&2; exit 1; fi; \
+    net=$$(sed -n '/$(ECO_BAD_REGISTER)/,/);/s/.*\.D(\([^)]*\)).*/\1/p' $(2) | head -n 1); \
+    NET=$$net perl -0pe "$$eco_bad_gate_pl" $(2) > $(3)/netlist.v; \
+    if cmp -s $(2) $(3)/netlist.v; then echo "eco: no gate to change before the dither chip register in $(2)" >&2; exit 1; fi; \
+    diff $(2) $(3)/netlist.v; \
     if $(ECO_MAKE) $(1) > $(3)/equiv.txt 2>&1; then \
         echo "the equivalence check passed $(3)/netlist.v" >&2; exit 1; fi; \
     echo "== $(notdir $(3)): failed as it should"; grep -v '^make\|^THREADS=\|^rm ' $(3)/equiv.txt | tail -n 3

@@ -12,14 +12,15 @@ failures=()
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     echo "=== $name: $*"
     if "$@" > "build/ci/$name.log" 2>&1; then
         passed=$((passed + 1))
-        echo "--- $name passed"
+        echo "--- $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "--- $name FAILED, last lines of build/ci/$name.log:"
+        echo "--- $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
         tail -n 40 "build/ci/$name.log"
     fi
 }
@@ -57,6 +58,6 @@ for name in function early eco_function; do
     fi
 done
 
-echo "ci: ${failures[*]:-none failed}"
+echo "ci: ${failures[*]:-none failed}, $SECONDS s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
