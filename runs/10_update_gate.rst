@@ -7,6 +7,8 @@ long runs the current trims of the segments that the traffic seldom switches
 and nothing bounded the walk until a trim saturated. Release 1.1 adds an
 update gate and is built as a functional ECO on release 1.0's routed layout.
 This record gives the state reached so far. Release 1.1 is not signed off.
+Runs 1 and 2 were made by ``make eco-route`` on commit 6d3048a and with a
+local change of it; run 3 on commit 3d9f54a.
 
 The change
 ----------
@@ -134,6 +136,14 @@ repairs, routes incrementally, repairs antennas, fills and writes GDS.
      - 163
      - not reached
      - route did not close
+   * - 3, nets reused where value, support and structure agree
+     - 4,061 (84 hold)
+     - 299
+     - 0
+     - 7,917
+     - 0
+     - +0.469 ns (sign-off)
+     - equiv, frozen, placement, slack, antenna pass
 
 Run 1 routed clean in 7 minutes 20 seconds, and a sign-off run with
 ``--only frozen,placement,antenna,slack,equiv,rtl,structure,goals`` passed
@@ -155,13 +165,71 @@ ports and named cells: 4,333 gates, 358 release 1.0 gates removed, and the
 detailed route ended with 163 violations (li1 and met1 shorts and spacing
 around the lanes), so extraction stopped.
 
+Run 3 (commit 3d9f54a for the stage, layout in 6 minutes 26 seconds) keeps
+the reuse but takes a database net only where the simulated value and the
+support agree, and for a nearly constant value the structure too; it also
+counts as changed every register whose support or near-constant structure
+differs, which finds 299 changed registers where run 1 found 46. It routed
+clean, and a sign-off run with ``--only
+frozen,placement,antenna,slack,equiv,structure,goals`` on commit bbf66e5's
+configuration gave:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  placement    4 of 4 items passed, 160 s
+   PASS  frozen       7 of 7 items passed, 292 s
+           note: placement: frozen.except allows 299 changes
+           note: clock_tree: frozen.except allows 741 changes
+   PASS  antenna      1 of 1 items passed, 296 s
+   PASS  slack        42 of 42 items passed, 320 s
+   ERROR goals        6 of 8 items passed, 0 s
+
+The two goal errors are the locked bench figures, which a run without
+``bench`` does not measure; the five goals of the change passed (cells added
+4,061 of 4,800, removed 299 of 380, resized 0, moved 0, nets rerouted 7,917
+of 9,600).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Release 1.0
+     - ECO run 3
+   * - Setup slack, func at ss
+     - +1.351 ns
+     - +0.469 ns
+   * - Hold slack, worst of func and shift at ss and ff
+     - +0.139 ns
+     - +0.115 ns (ff)
+   * - Hold slack at tt (sign-off's typical corner)
+     - not recorded
+     - +0.200 ns
+   * - Cell area
+     - 465,962 um2
+     - 506,602 um2
+   * - Utilization
+     - 47.85% (own script)
+     - 48.66%
+   * - Hold cells added by the change
+     -
+     - 84 (479 um2, 0.09% of the cell area)
+
+The setup slack fell by 0.88 ns; the worst path was not read in this
+session.
+
 Open
 ----
 
-- The ECO stage must take the cones in without wrong reuse and route clean.
-  Then the whole ``make signoff`` (release 1.0 and the ECO), the own checks
-  and hand-off on the ECO layout, and ``signoff run --release`` on the ECO's
-  configuration are still to run.
-- The frozen table's list of removed release 1.0 gates is run 1's and must
-  be listed again from the stage's next routed run.
+- The whole ``make signoff`` (release 1.0 and the ECO), with the checks
+  that run 3 left out (routing, DRC, LVS, power, IR drop, crossings, gate
+  simulation, rtl and the rest), the own checks and hand-off on the ECO
+  layout (``make eco-check-routed``, ``eco-sim-checks``, ``eco-handoff``,
+  ``eco-equiv-final``, none run yet), the ``--record`` figures of the ECO's
+  configuration, and ``signoff run --release`` on it.
+- The worst setup path of the ECO layout (+0.469 ns against +1.351 ns) has
+  not been read.
+- The frozen table lists run 3's removed cells by name; a change of the
+  stage or the patch must list them again.
 - Three model targets are missed, with the figures and causes above.

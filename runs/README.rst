@@ -146,6 +146,15 @@ compares against.
      - 0
      - 163 router violations
      - not measured
+   * - 10_update_gate, ECO run 3
+     - release 1.0 layout, patch of bbf66e5, stage of 3d9f54a
+     - ECO routed, partial sign-off run
+     - +0.469
+     - 0
+     - +0.115
+     - 0
+     - 0 router markers
+     - 506,602
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

@@ -137,12 +137,16 @@ recorded in [runs/10_update_gate.rst](runs/10_update_gate.rst).
 | Traffic error, seeds 7, 8, 9 (model) | 0.296, 0.305, 0.307 LSB | 0.294, 0.305, 0.313 LSB (seed 9 missed) |
 | Synthesized logic cells, registers | 32,716, 8,263 | 36,182, 9,004 |
 | Bench, mutants, coverage (sign-off command, function group) | pass | pass, on the patched copy |
-| ECO layout | | first run routed clean, but its netlist differs from the patch's in 25 registers; the second did not route clean |
+| ECO layout (run 3) | | routed clean; 4,061 cells added, 299 removed, 0 moved, 7,917 nets rerouted |
+| Setup slack, func at ss (sign-off) | +1.351 ns | +0.469 ns |
+| Hold slack, worst at ss and ff (sign-off) | +0.139 ns | +0.115 ns |
+| Hold cells added by the change | | 84 (0.09% of the cell area) |
+| Equivalence, frozen table, placement, antennas (sign-off) | pass | pass |
 | Whole sign-off run | SIGNOFF PASS | not run |
 
-Open: an ECO layout that is equal to the patch and routes clean, then the
-whole `make signoff` of both releases, the own checks and hand-off of the
-ECO layout, and the release bars of its configuration
+Open: the whole `make signoff` of both releases (routing, DRC, LVS, power,
+IR drop and the other checks of the ECO layout have not run), the own checks
+and hand-off of the ECO layout, and the release bars of its configuration
 (`signoff/scheldt_cal_eco.toml`). Three model targets are missed, with their
 causes in the record.
 
