@@ -7,8 +7,9 @@ long runs the current trims of the segments that the traffic seldom switches
 and nothing bounded the walk until a trim saturated. Release 1.1 adds an
 update gate and is built as a functional ECO on release 1.0's routed layout.
 This record gives the state reached so far. Release 1.1 is not signed off.
-Runs 1 and 2 were made by ``make eco-route`` on commit 6d3048a and with a
-local change of it; run 3 on commit 3d9f54a.
+Runs 1 and 2 were made by ``make eco-route`` with the stage as it stood before
+commit 3d9f54a (run 2 with the reuse of database nets switched off); run 3
+with the stage of 3d9f54a.
 
 The change
 ----------
