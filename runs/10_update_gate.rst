@@ -220,15 +220,37 @@ of 9,600).
 The setup slack fell by 0.88 ns; the worst path was not read in this
 session.
 
+The own checks and the hand-off were then run on the run 3 layout:
+
+- ``make eco-sim-checks``: eight chains with 9,004 scan cells shift clean,
+  and no control output is unknown after reset, netlist and patched RTL.
+  Each bad input failed.
+- ``make eco-check-routed``: hold at tt, hold by class, the hold-buffer share
+  (0.46%) and utilization (48.66%) pass. The clock and Gray pointer checks
+  fail, because the stage writes no ``10_eco.odb`` for them to read.
+- ``make eco-handoff``: every view written and read back clean. Its
+  insertion table gives clk_core registers up to 3.815 ns at ss, over the
+  specification's 3.5 ns (release 1.0: 3.342 ns). This is a miss of the ECO
+  layout: the new lane registers hang on the clock tree's leaves without
+  balancing.
+- ``make eco-equiv-final`` (the layout's netlist against the patch's
+  synthesis) ended undecided: the checker could not pair the clock-gate copies
+  of lane groups 2 to 5 and of the capture, whose enable logic the layout
+  keeps from release 1.0 while the patch's synthesis builds it differently.
+  The sign-off command's ``equiv`` passed on the same layout. An undecided
+  proof is a failure, and it stands open.
+
 Open
 ----
 
 - The whole ``make signoff`` (release 1.0 and the ECO), with the checks
   that run 3 left out (routing, DRC, LVS, power, IR drop, crossings, gate
   simulation, rtl and the rest), the own checks and hand-off on the ECO
-  layout (``make eco-check-routed``, ``eco-sim-checks``, ``eco-handoff``,
-  ``eco-equiv-final``, none run yet), the ``--record`` figures of the ECO's
+  layout as a whole run, the ``--record`` figures of the ECO's
   configuration, and ``signoff run --release`` on it.
+- clk_core insertion of the ECO layout, 3.815 ns at ss against 3.5 ns.
+- The stage must write ``10_eco.odb`` so that the clock and pointer checks
+  run, and ``eco-equiv-final`` must reach a proof.
 - The worst setup path of the ECO layout (+0.469 ns against +1.351 ns) has
   not been read.
 - The frozen table lists run 3's removed cells by name; a change of the

@@ -142,9 +142,14 @@ recorded in [runs/10_update_gate.rst](runs/10_update_gate.rst).
 | Hold slack, worst at ss and ff (sign-off) | +0.139 ns | +0.115 ns |
 | Hold cells added by the change | | 84 (0.09% of the cell area) |
 | Equivalence, frozen table, placement, antennas (sign-off) | pass | pass |
+| clk_core insertion at ss, registers (own, hand-off table) | 3.06 to 3.34 ns | up to 3.815 ns, over the 3.5 ns limit |
+| Scan shift, reset simulation, hold at tt, hold buffers (own) | pass | pass (hold buffers 0.46%) |
 | Whole sign-off run | SIGNOFF PASS | not run |
 
-Open: the whole `make signoff` of both releases (routing, DRC, LVS, power,
+Open: clk_core insertion of the ECO layout, the clock and pointer checks
+(the stage writes no `10_eco.odb` for them), the undecided proof of the
+layout's netlist against the patch's synthesis, then the whole
+`make signoff` of both releases (routing, DRC, LVS, power,
 IR drop and the other checks of the ECO layout have not run), the own checks
 and hand-off of the ECO layout, and the release bars of its configuration
 (`signoff/scheldt_cal_eco.toml`). Three model targets are missed, with their
