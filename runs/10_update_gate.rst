@@ -240,6 +240,17 @@ The own checks and the hand-off were then run on the run 3 layout:
   The sign-off command's ``equiv`` passed on the same layout. An undecided
   proof is a failure, and it stands open.
 
+Run 4 (the stage of the commit that adds this paragraph) hangs the new
+registers on copies of leaf buffers (``eco_clock_leaf_*``) where a leaf takes
+many. A sign-off run with ``--only
+frozen,placement,routing,antenna,slack,equiv`` passed all six checks: setup
++0.506 ns (func, ss), hold +0.108 ns (ff), 0 routing violations, 4,009 cells
+added, 299 removed, 0 moved, 8,251 nets rerouted. The own checks gave scan
+shift clean through 8 chains, hold buffers 0.37%, hold at tt +0.210 ns,
+utilization 48.67%, and clk_core insertion 3.065 to 3.530 ns at ss, 30 ps
+over the 3.5 ns limit (90 late sinks under one lane gate). The frozen table
+now lists run 4's removed cells.
+
 Open
 ----
 
@@ -248,7 +259,7 @@ Open
   simulation, rtl and the rest), the own checks and hand-off on the ECO
   layout as a whole run, the ``--record`` figures of the ECO's
   configuration, and ``signoff run --release`` on it.
-- clk_core insertion of the ECO layout, 3.815 ns at ss against 3.5 ns.
+- clk_core insertion of the ECO layout, 3.530 ns at ss against 3.5 ns in run 4.
 - The stage must write ``10_eco.odb`` so that the clock and pointer checks
   run, and ``eco-equiv-final`` must reach a proof.
 - The worst setup path of the ECO layout (+0.469 ns against +1.351 ns) has

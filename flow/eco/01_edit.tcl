@@ -455,7 +455,7 @@ proc distance_to {net point {pin_name ""}} {
   return $best
 }
 
-# the nearest copy that carries loads of one pin kind (CLK for a leaf clock net)
+# the nearest copy that carries loads of one pin kind, such as SCE
 proc nearest_copy {net point {pin_name ""}} {
   set best $net
   set best_distance ""
@@ -487,8 +487,7 @@ proc move_pin {iterm net} {
   return 1
 }
 
-# the clock of a new register: every copy of its clock gate, down to the leaf
-# nets of the tree, and the nearest leaf
+# the clock of a new register comes from its clock gate or any copy of it
 proc clock_sources {net} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -500,7 +499,7 @@ proc clock_sources {net} {
   if {$driver ne ""} {
     set name [[$driver getInst] getName]
     foreach inst [$::block getInsts] {
-      if {[string match "${name}_copy*" [$inst getName]]} {
+      if {[string first "${name}_copy" [$inst getName]] == 0} {
         set copy [[$inst findITerm [[$driver getMTerm] getName]] getNet]
         if {$copy ne "NULL"} {
           lappend nets $copy
@@ -509,6 +508,15 @@ proc clock_sources {net} {
     }
   }
   return $nets
+}
+
+# a leaf's latency grows with its load and the tree is not built again, so a
+# new register goes to the leaf of least cost, 8 um of distance for each sink
+# that the leaf drives already
+set leaf_added [dict create]
+proc leaf_cost {leaf distance} {
+  set sinks [llength [$leaf getITerms]]
+  return [expr {$distance / 1000.0 + 8.0 * $sinks}]
 }
 
 set rehooked 0
@@ -525,19 +533,29 @@ foreach inst $new_cells {
       continue
     }
     if {$pin eq "CLK"} {
-      set best ""
-      set best_distance ""
+      set leaves {}
       foreach source [clock_sources $net] {
-        set leaf [nearest_copy $source $point CLK]
-        set distance [distance_to $leaf $point CLK]
-        if {$distance ne "" && ($best_distance eq "" || $distance < $best_distance)} {
+        foreach leaf [copies $source] {
+          set distance [distance_to $leaf $point CLK]
+          if {$distance ne ""} {
+            lappend leaves [list $distance $leaf]
+          }
+        }
+      }
+      set best ""
+      set best_cost ""
+      foreach item $leaves {
+        lassign $item distance leaf
+        set cost [leaf_cost $leaf $distance]
+        if {$best_cost eq "" || $cost < $best_cost} {
           set best $leaf
-          set best_distance $distance
+          set best_cost $cost
         }
       }
       if {$best eq ""} {
         error "no clock leaf for [$inst getName]"
       }
+      dict incr leaf_added [$best getName]
       incr rehooked [move_pin $iterm $best]
     } elseif {$pin eq "SCE"} {
       incr rehooked [move_pin $iterm [nearest_copy $net $point SCE]]
@@ -546,7 +564,7 @@ foreach inst $new_cells {
     }
   }
 }
-puts "$rehooked new pins moved to a nearer copy of their net"
+puts "$rehooked new pins moved to a nearer copy of their net, new registers on [dict size $leaf_added] clock leaves"
 
 # a synchronizer's second stage follows its first in the chain, and nothing may
 # come between them: its scan input comes, through buffers, from the register
@@ -610,6 +628,51 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   incr stitched
 }
 puts "$stitched registers stitched into the chains"
+
+# a leaf that took many new registers gets a twin, a copy of its buffer beside
+# it on the same parent net, which drives them, so that its old sinks keep their
+# latency and the parent net grows by no more than a stub
+set twins 0
+dict for {name count} $leaf_added {
+  set leaf [$block findNet $name]
+  set driver ""
+  set added_sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend added_sinks $iterm
+    }
+  }
+  set old [expr {[llength [$leaf getITerms]] - 1 - [llength $added_sinks]}]
+  if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]] ||
+      [llength $added_sinks] <= max(8, int(0.4 * $old))} {
+    continue
+  }
+  set parent [[find_pin $driver A] getNet]
+  set added_sinks [lsort -command {apply {{a b} {expr {[lindex [pin_point $a] 0] - [lindex [pin_point $b] 0]}}}} $added_sinks]
+  set parts [expr {int(ceil([llength $added_sinks] / 30.0))}]
+  set size [expr {int(ceil(double([llength $added_sinks]) / $parts))}]
+  for {set first 0} {$first < [llength $added_sinks]} {incr first $size} {
+    set part [lrange $added_sinks $first [expr {$first + $size - 1}]]
+    set twin [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_[incr twins]]
+    move_pin [find_pin $twin A] $parent
+    set net [odb::dbNet_create $block eco_clock_leaf_${twins}_clock]
+    $net setSigType CLOCK
+    [find_pin $twin X] connect $net
+    foreach iterm $part {
+      move_pin $iterm $net
+    }
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    lappend new_cells $twin
+    dict set is_new [$twin getName] 1
+  }
+}
+if {$twins} {
+  legalize
+}
+puts "$twins leaf buffers added beside crowded clock leaves"
 
 # every pin of a new cell connected, and every net with one driver
 foreach inst $new_cells {

@@ -83,32 +83,45 @@ puts $report "limit violations [all_limit_violations]"
 close $report
 puts [join [read_lines $::env(FLOW_DIR)/eco.rpt] \n]
 
-# names for the frozen comparison: each new register's group as a pattern that
-# no start cell matches, else the name itself, then the removed cells
-set patterns [dict create]
+# names for the frozen comparison: each new register under the widest pattern
+# that no start cell matches (every index a wildcard, then all but the last),
+# else its own name; then the removed cells
+set start_names [lmap name [dict keys $start] {string map {\\ ""} $name}]
+set clashes [dict create]
+proc clashes {pattern} {
+  if {![dict exists $::clashes $pattern]} {
+    set literal [string map {[ \\[ ] \\]} $pattern]
+    dict set ::clashes $pattern [expr {[lsearch -glob $::start_names $literal] >= 0}]
+  }
+  return [dict get $::clashes $pattern]
+}
+
+set except {}
 foreach inst $added {
   set name [string map {\\ ""} [$inst getName]]
+  if {[string match eco_clock_leaf_* $name] && "eco_clock_leaf_*" ni $except} {
+    lappend except eco_clock_leaf_*
+  }
   if {[string match eco_* $name] || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  set pattern [regsub -all {\*+} [regsub {\$.*$} [regsub -all {\[[0-9]+\]} $name *] *] *]
-  dict lappend patterns $pattern $name
-}
-set except {}
-dict for {pattern names} $patterns {
-  set clash 0
-  dict for {start_name entry} $start {
-    if {[string match $pattern [string map {\\ ""} $start_name]]} {
-      set clash 1
+  set stem [regsub {\$.*$} $name *]
+  set last [string last \[ $stem]
+  set wide [regsub -all {\*+} [regsub -all {\[[0-9]+\]} $stem *] *]
+  set narrow [regsub -all {\*+} "[regsub -all {\[[0-9]+\]} [string range $stem 0 [expr {$last - 1}]] *][string range $stem $last end]" *]
+  set chosen $name
+  set patterns [expr {$last >= 0 ? [list $wide $narrow] : [list $wide]}]
+  foreach pattern $patterns {
+    if {![clashes $pattern]} {
+      set chosen $pattern
       break
     }
   }
-  if {$clash} {
-    lappend except {*}$names
-  } else {
-    lappend except $pattern
+  if {$chosen ni $except} {
+    lappend except $chosen
   }
 }
+
 # removed diodes are no change to the comparison
 dict for {start_name entry} $start {
   if {![dict exists $kept $start_name] && ![string match *__diode_* [lindex $entry 0]]} {

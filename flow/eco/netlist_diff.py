@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# usage: netlist_diff.py OLD.v NEW.v START.v PATCH.tcl REPORT.txt LEF..
+# usage: netlist_diff.py OLD.v NEW.v START.v LIBERTY PATCH.tcl REPORT.txt LEF..
 #
 # OLD.v and NEW.v are the two synthesized netlists, START.v the netlist of the
 # routed database that the patch applies to. Registers, macros, ports and the

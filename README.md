@@ -142,7 +142,7 @@ recorded in [runs/10_update_gate.rst](runs/10_update_gate.rst).
 | Hold slack, worst at ss and ff (sign-off) | +0.139 ns | +0.115 ns |
 | Hold cells added by the change | | 84 (0.09% of the cell area) |
 | Equivalence, frozen table, placement, antennas (sign-off) | pass | pass |
-| clk_core insertion at ss, registers (own, hand-off table) | 3.06 to 3.34 ns | up to 3.815 ns, over the 3.5 ns limit |
+| clk_core insertion at ss, registers (own, hand-off table) | 3.06 to 3.34 ns | up to 3.530 ns in ECO run 4, over the 3.5 ns limit |
 | Scan shift, reset simulation, hold at tt, hold buffers (own) | pass | pass (hold buffers 0.46%) |
 | Whole sign-off run | SIGNOFF PASS | not run |
 
