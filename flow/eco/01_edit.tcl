@@ -120,7 +120,15 @@ foreach item $patch_gates {
   connect_pins [find_cell $name] $pins
 }
 
-# changed endpoints move to their new cones
+# changed endpoints move to their new cones; the tree stage split some clock
+# gates into copies (NAME_copyN) that share the gate's enable, so a copy's pin
+# moves with its gate's, and the copies stay alike
+set cell_copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_copy[0-9]+$} [$inst getName] -> base]} {
+    dict lappend cell_copies $base $inst
+  }
+}
 set released {}
 set edited {}
 foreach item $patch_edits {
@@ -132,13 +140,19 @@ foreach item $patch_edits {
     $bterm disconnect
     $bterm connect $net
   } else {
-    set iterm [find_pin [find_cell $name] $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend released [[$iterm getNet] getName]
-      $iterm disconnect
+    set cells [list [find_cell $name]]
+    if {[dict exists $cell_copies $name]} {
+      lappend cells {*}[dict get $cell_copies $name]
     }
-    $iterm connect $net
-    lappend edited [$iterm getInst]
+    foreach cell $cells {
+      set iterm [find_pin $cell $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend released [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+      $iterm connect $net
+      lappend edited $cell
+    }
   }
 }
 
@@ -629,10 +643,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "$stitched registers stitched into the chains"
 
-# a leaf that took many new registers gets a twin, a copy of its buffer beside
-# it on the same parent net, which drives them, so that its old sinks keep their
-# latency and the parent net grows by no more than a stub
+# a leaf that took many new registers gets twins, copies of its buffer on the
+# same parent net, which drive them, so that its old sinks keep their latency
 set twins 0
+set twins_of [dict create]
+set twin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 dict for {name count} $leaf_added {
   set leaf [$block findNet $name]
   set driver ""
@@ -646,33 +661,119 @@ dict for {name count} $leaf_added {
   }
   set old [expr {[llength [$leaf getITerms]] - 1 - [llength $added_sinks]}]
   if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]] ||
-      [llength $added_sinks] <= max(8, int(0.4 * $old))} {
+      [llength $added_sinks] <= max(4, int(0.2 * $old))} {
     continue
   }
   set parent [[find_pin $driver A] getNet]
   set added_sinks [lsort -command {apply {{a b} {expr {[lindex [pin_point $a] 0] - [lindex [pin_point $b] 0]}}}} $added_sinks]
-  set parts [expr {int(ceil([llength $added_sinks] / 30.0))}]
+  # sixteen sinks at most a twin: run 6's twin of 22 spread sinks (0.21 pF) was
+  # the one leaf over the insertion limit
+  set parts [expr {int(ceil([llength $added_sinks] / 16.0))}]
   set size [expr {int(ceil(double([llength $added_sinks]) / $parts))}]
   for {set first 0} {$first < [llength $added_sinks]} {incr first $size} {
     set part [lrange $added_sinks $first [expr {$first + $size - 1}]]
-    set twin [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_[incr twins]]
+    # the strongest clock buffer whatever the leaf's own, since a twin stands
+    # beside its trunk and drives the wire to its sinks (run 10: a clkbuf_4 twin
+    # with ten sinks, 0.14 pF, was the one leaf over the insertion limit)
+    set twin [odb::dbInst_create $block $twin_master eco_clock_leaf_[incr twins]]
     move_pin [find_pin $twin A] $parent
     set net [odb::dbNet_create $block eco_clock_leaf_${twins}_clock]
     $net setSigType CLOCK
     [find_pin $twin X] connect $net
+    set sx 0
+    set sy 0
     foreach iterm $part {
       move_pin $iterm $net
+      lassign [pin_point $iterm] px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
     }
-    $twin setLocation {*}[$driver getLocation]
+    # amid its sinks, since the parent net is the shorter of the two
+    $twin setLocation [expr {int($sx / [llength $part])}] [expr {int($sy / [llength $part])}]
     $twin setPlacementStatus PLACED
     lappend new_cells $twin
     dict set is_new [$twin getName] 1
+    dict lappend twins_of [$parent getName] $twin
   }
+}
+
+# the twins of one parent net hang on a copy of that net's own driver, so that
+# the parent keeps its load, its old leaves their latency, and the new leaves
+# stand as many stages deep as the old ones (run 4: seven twins on one parent
+# net made it 0.1 ns slower and its old leaves 3.53 ns late)
+# A parent with three twins or fewer keeps them on its own net, amid their
+# sinks: a trunk that drives so few is fast, and its sinks came up to 0.2 ns
+# before every old sink (run 12), over the skew limit against the obs and
+# ring trees in shift. A parent whose old sinks stand within 0.18 ns of the
+# insertion limit in release 1.0 takes no load, though: its twins go on a trunk
+# (run 14: two distant twins on the config gate's parent made its sinks 0.17 ns
+# later, 3.52 ns).
+set latest_arrival [dict create]
+set handle [open $::env(FLOW_DIR)/eco_0_headroom.txt]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    dict set latest_arrival [lindex $line 0] [lindex $line 1]
+  }
+}
+close $handle
+set trunks 0
+dict for {name group} $twins_of {
+  set parent [$block findNet $name]
+  set crowded [expr {[dict exists $latest_arrival $name] && [dict get $latest_arrival $name] > 3.5 - 0.18}]
+  if {[llength $group] <= 3 && !$crowded} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  if {[regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+    set trunk [odb::dbInst_create $block [$driver getMaster] eco_clock_trunk_[incr trunks]]
+    move_pin [find_pin $trunk A] [[find_pin $driver A] getNet]
+    set net [odb::dbNet_create $block eco_clock_trunk_${trunks}_clock]
+  } elseif {[regexp {__sdlclkp_} [[$driver getMaster] getName]]} {
+    # a clock gate that drives leaves itself is copied as the tree stage
+    # copies one, NAME_copyN on the same clock, enable and scan enable (run 8:
+    # ten twins on one gate's net made it 0.3 ns slower)
+    set base [regsub {_copy[0-9]+$} [$driver getName] ""]
+    set index 1
+    while {[$block findInst ${base}_copy$index] ne "NULL"} {
+      incr index
+    }
+    set trunk [odb::dbInst_create $block [$driver getMaster] ${base}_copy$index]
+    incr trunks
+    foreach pin {CLK GATE SCE} {
+      move_pin [find_pin $trunk $pin] [[find_pin $driver $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${base}_copy${index}_clock]
+  } else {
+    continue
+  }
+  $net setSigType CLOCK
+  [find_pin $trunk [expr {[$trunk findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] connect $net
+  # beside the driver that it copies, so that the net above gains no more than
+  # a stub (run 5: placed at its twins, 100 um and more away, it slowed a gate
+  # by 0.2 ns); its twins beside it, each driving the long wire to its own
+  # sinks (run 9: six twins amid their sinks, 250 um away, put 0.135 pF on a
+  # gate copy; run 13: eight amid their sinks put 0.148 pF on a trunk)
+  $trunk setLocation {*}[$driver getLocation]
+  foreach twin $group {
+    move_pin [find_pin $twin A] $net
+    $twin setLocation {*}[$driver getLocation]
+  }
+  $trunk setPlacementStatus PLACED
+  lappend new_cells $trunk
+  dict set is_new [$trunk getName] 1
 }
 if {$twins} {
   legalize
 }
-puts "$twins leaf buffers added beside crowded clock leaves"
+puts "$twins leaf buffers added beside crowded clock leaves, under $trunks copies of their parents' drivers"
 
 # every pin of a new cell connected, and every net with one driver
 foreach inst $new_cells {

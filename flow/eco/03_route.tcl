@@ -32,14 +32,18 @@ foreach name [read_lines $::env(FLOW_DIR)/eco_2_repair.nets] {
 route
 
 # on the routed wires, as release 1.0's last stage: a round of repair where
-# slack or a limit fails, then the changed nets are routed again
-for {set round 1} {$round <= 2} {incr round} {
+# a limit fails or slack falls below its floor, then the changed nets are
+# routed again. Setup keeps 0.15 ns in hand, since the routed slack came out
+# 0.7 ns below the placement estimate (ECO runs 6 to 11) and run 11 ended at
+# +0.04 ns on the capture clock gate's enable.
+set setup_floor 0.15
+for {set round 1} {$round <= 3} {incr round} {
   extracted_scenes $::env(FLOW_DIR)/eco_3_route
   set setup [worst setup]
   set hold [worst hold]
   set limits [all_limit_violations]
   puts [format "routed, round %d: setup %.3f ns, hold %.3f ns, %d limit violations" $round $setup $hold $limits]
-  if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+  if {($setup >= $setup_floor && $hold >= 0 && $limits == 0) || $round == 3} {
     break
   }
   global_route -start_incremental
@@ -47,7 +51,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set held [hold_start_cells]
   repair_design -slew_margin 5
   without_constants {repair_design -slew_margin 15}
-  repair_timing -setup -setup_margin 0.05
+  repair_timing -setup -setup_margin [expr {$setup_floor + 0.05}]
   # paths that still hold need no buffer: the margin before routing was for them
   repair_timing -hold -hold_margin 0.0
   set moving [legalize_changed $before]

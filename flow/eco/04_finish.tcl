@@ -99,8 +99,8 @@ proc clashes {pattern} {
 set except {}
 foreach inst $added {
   set name [string map {\\ ""} [$inst getName]]
-  if {[string match eco_clock_leaf_* $name] && "eco_clock_leaf_*" ni $except} {
-    lappend except eco_clock_leaf_*
+  if {[regexp {^(eco_clock_[a-z]+)_[0-9]+$} $name -> kind] && "${kind}_*" ni $except} {
+    lappend except ${kind}_*
   }
   if {[string match eco_* $name] || [$inst findITerm CLK] eq "NULL"} {
     continue
@@ -131,6 +131,10 @@ dict for {start_name entry} $start {
 set handle [open $::env(FLOW_DIR)/eco_frozen_except.txt w]
 puts $handle [join $except \n]
 close $handle
+
+# the routed layout before fill, which the clock and pointer checks read as
+# they read the release flow's last stage
+write_db $::env(FLOW_DIR)/10_eco.odb
 
 # fill and supplies, as the release flow finishes
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

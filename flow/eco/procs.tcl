@@ -37,12 +37,15 @@ proc cell_table {} {
   return $table
 }
 
-# legalize new and resized cells, every other cell locked
+# legalize new, resized and moved cells, every other cell locked; repair that
+# rewrites logic may move a cell off the rows (ECO run 7: an inverter of the
+# patch, left there, had no pin access for the router)
 proc legalize_changed {before} {
   set moving 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       incr moving
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
