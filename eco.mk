@@ -156,3 +156,10 @@ eco-handoff-bad-input: $(ECO_FINAL) $(ECO_DIR)/handoff.md5 $(ECO_VIEWS)
 signoff-run-eco: $(ECO_DESIGN_JSON) $(ECO_VIEWS)
 	signoff run signoff/scheldt_cal_eco.toml -D flow=$(ECO_FLOW) -D synth=$(ECO_SYNTH_DIR) -D start=$(FLOW) \
 	    -j 8 --out build/signoff/scheldt_cal-eco $(SIGNOFF_FLAGS)
+
+# the ECO layout with the cells that the change added marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/final.def $(ECO_VIEWS)
+	python3 scripts/eco_picture.py $< $(ECO_FLOW)/eco_1_start.cells $(ECO_FLOW)/eco_layout.png \
+	    $(subst $(FLOW)/views,$(ECO_FLOW)/views,$(LEF_FILES))
+	cp $(ECO_FLOW)/eco_layout.png doc/eco_layout.png
