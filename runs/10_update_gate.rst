@@ -1,12 +1,12 @@
-Release 1.1: update gate, first ECO runs
-========================================
+Release 1.1: update gate, ECO runs
+==================================
 
 Release 1.0 left one weakness of the function open: in the reference model's
 long runs the current trims of the segments that the traffic seldom switches
 (0 to 9 and 53 to 62) walked at random, by up to 1.0 LSB in 27,000 blocks,
 and nothing bounded the walk until a trim saturated. Release 1.1 adds an
 update gate and is built as a functional ECO on release 1.0's routed layout.
-This record gives the state reached so far. Release 1.1 is not signed off.
+This record gives the ECO runs up to the layout of release 1.1.
 Runs 1 and 2 were made by ``make eco-route`` with the stage as it stood before
 commit 3d9f54a (run 2 with the reuse of database nets switched off); run 3
 with the stage of 3d9f54a.
@@ -251,19 +251,154 @@ utilization 48.67%, and clk_core insertion 3.065 to 3.530 ns at ss, 30 ps
 over the 3.5 ns limit (90 late sinks under one lane gate). The frozen table
 now lists run 4's removed cells.
 
+Runs 5 to 15: clock balance and setup margin
+--------------------------------------------
+
+Runs 5 to 15 changed only the stage (commit 01abda2 holds the stage of run
+15), each on release 1.0's routed database and the same patch. The insertion
+figure is clk_core's register arrivals at ss (func) from the own clock
+script's method, read from the run's extracted parasitics; setup is the
+stage's own figure at ss (func) after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the stage
+     - clk_core insertion, registers
+     - Setup (stage)
+     - What it showed
+   * - 5
+     - the twins of one parent net on a copy of that net's driver (a trunk),
+       placed at its twins
+     - up to 3.686 ns
+     - +0.18 ns
+     - a trunk 100 um and more from the gate that drives it put 0.08 pF on the
+       gate's output and slowed every sink behind it by 0.2 ns
+   * - 6
+     - trunks beside the driver that they copy; a clock gate's copies follow
+       its enable when the patch moves it
+     - up to 3.504 ns
+     - +0.13 ns
+     - the one late leaf was a twin of 22 spread sinks (0.21 pF) on a clock
+       gate that drives its leaves itself; the layout's netlist was proven
+       equal to the patch's synthesis for the first time
+   * - 7
+     - twins of 16 sinks at most, placed amid their sinks
+     - not reached
+     - not reached
+     - the router stopped (no pin access for an inverter of the patch):
+       repair had moved it off the rows, and the stage legalized only new and
+       resized cells
+   * - 8
+     - moved cells legalized too
+     - up to 3.803 ns
+     - +0.32 ns
+     - ten twins amid their sinks on one clock gate's net, 0.19 pF
+   * - 9
+     - a copy of the clock gate, on its clock, enable and scan enable, where
+       leaves hang on the gate itself
+     - up to 3.567 ns
+     - +0.11 ns
+     - six twins amid their sinks, 250 um from the gate copy, 0.135 pF on it
+   * - 10
+     - twins beside their trunk or gate copy
+     - up to 3.514 ns
+     - +0.15 ns
+     - the one late leaf was a twin copied from a clkbuf_4
+   * - 11
+     - twins always of the strongest clock buffer
+     - up to 3.459 ns
+     - +0.04 ns
+     - worst setup path: the enable of the capture clock gate's copies, now on
+       the patch's cone and one net for three gates far apart
+   * - 12
+     - routed repair keeps 0.15 ns of setup (up to three rounds)
+     - 2.863 to 3.458 ns
+     - +0.51 ns
+     - trunks with two or three twins beside them came 0.2 ns before every
+       old sink: skew across the three trees in shift 0.734 ns against 0.6
+   * - 13
+     - a buffer trunk's twins amid their sinks
+     - 2.925 to 3.527 ns
+     - +0.52 ns
+     - early and late at once
+   * - 14
+     - a parent with three twins or fewer keeps them on its own net
+     - 3.066 to 3.558 ns
+     - +0.54 ns
+     - two distant twins on the config clock gate's parent made its old sinks
+       0.17 ns later than in release 1.0 (3.52 ns)
+   * - 15
+     - a first step measures, on release 1.0's parasitics, the latest sink
+       below each parent; a parent within 0.18 ns of the limit takes a trunk
+     - 3.066 to 3.463 ns
+     - +0.54 ns
+     - every own check of the routed layout passes
+
+On the run 12 layout a sign-off run with ``--only
+frozen,placement,routing,antenna,slack,equiv`` passed all six checks: setup
++0.838 ns, hold +0.092 ns. On the run 15 layout ``make eco-check-routed``
+gave clk_core insertion 3.066 to 3.463 ns (macros 3.112 to 3.281 ns), skew
+0.397 ns in clk_core and 0.533 ns across the three trees in shift at ss, hold
+at tt +0.210 ns in all three modes, hold met in all 51 class, mode and corner
+cells, hold buffers 0.36%, utilization 48.69%, and Gray pointer spreads of
+0.89 ns (ss) and 0.26 ns (ff); ``make eco-equiv-final`` proved the layout's
+netlist equal to the patch's synthesis, register by register. 4,077 cells
+were added (2 hold buffers), 305 removed, none resized or moved.
+
+The clock slew at the sinks
+---------------------------
+
+A sign-off run on the run 15 layout with the layout checks alone (``--only``,
+all but the function group) passed 22 checks and failed ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 738 s
+           fail slew/func/tt_025C_1v80: 217.48 ps (at most 150), g_lane[19].u_lane.off_count_q[0]$_DFF_PP0_/CLK; 168 of 9004 pins over
+           fail slew/shift/tt_025C_1v80: 217.48 ps (at most 150), ...
+
+The twins that stand beside their trunk each drive a wire of up to 250 um to
+their sinks (up to 15 of them), and a few release 1.0 leaves took up to seven
+new sinks directly. Three more runs tried to meet both the slew and the
+insertion limit. The slews below are at tt, read by a short script of this
+investigation that is not in the repository; on the run 15 layout it gave
+the sign-off command's worst pin and value (217 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the stage of run 15
+     - Result
+   * - 16
+     - twins amid their sinks, four a trunk, old leaves take two new sinks
+       at most; stopped after the edit
+     - the placement estimate put release 1.0 leaves of one lane gate at
+       3.57 ns, under three twins hung on their parent net
+   * - 17
+     - twins of eight sinks at most, old leaves take two new sinks at most
+     - insertion 2.983 to 3.486 ns, 65 sinks over 150 ps (worst 194 ps),
+       skew across the three trees in shift 0.617 ns against 0.6
+   * - 18
+     - every parent's twins on trunks of four, the twins amid their sinks;
+       stopped after the edit
+     - the placement estimate put the old leaves of one lane gate at 3.68 ns:
+       five trunks on one clock gate's output slowed the gate
+
+No variant met the slew, skew and insertion limits at once. Release 1.1's
+layout is run 15's stage (commit 01abda2), rebuilt by ``make eco-route`` as
+run 19 with the same stage report and the same frozen list (compared
+with diff). Its
+clock slew at the sinks stays open: meeting it needs the twins and trunks
+sized and placed against measured arrivals and slews (a balancing step on
+the routed database), which the stage does not have.
+
 Open
 ----
 
-- The whole ``make signoff`` (release 1.0 and the ECO), with the checks
-  that run 3 left out (routing, DRC, LVS, power, IR drop, crossings, gate
-  simulation, rtl and the rest), the own checks and hand-off on the ECO
-  layout as a whole run, the ``--record`` figures of the ECO's
-  configuration, and ``signoff run --release`` on it.
-- clk_core insertion of the ECO layout, 3.530 ns at ss against 3.5 ns in run 4.
-- The stage must write ``10_eco.odb`` so that the clock and pointer checks
-  run, and ``eco-equiv-final`` must reach a proof.
-- The worst setup path of the ECO layout (+0.469 ns against +1.351 ns) has
-  not been read.
-- The frozen table lists run 3's removed cells by name; a change of the
-  stage or the patch must list them again.
+- The whole ``make signoff`` of release 1.0 and the ECO, and ``signoff run
+  --release`` on the ECO's configuration, recorded in
+  `11_release_1_1.rst <11_release_1_1.rst>`_.
 - Three model targets are missed, with the figures and causes above.

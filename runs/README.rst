@@ -155,6 +155,51 @@ compares against.
      - 0
      - 0 router markers
      - 506,602
+   * - 10_update_gate, ECO run 4
+     - new registers on copies of leaf buffers (5b91f0f)
+     - ECO routed, partial sign-off run
+     - +0.506
+     - 0
+     - +0.108
+     - 0
+     - 0 routing violations
+     - not recorded
+   * - 10_update_gate, ECO run 12
+     - clock twins on trunks, routed repair with 0.15 ns of setup
+     - ECO routed, partial sign-off run
+     - +0.838
+     - 0
+     - +0.092
+     - 0
+     - 0 routing violations
+     - 508,500
+   * - 10_update_gate, ECO run 15
+     - stage of 01abda2
+     - ECO routed, layout checks of the sign-off command
+     - +0.874
+     - 0
+     - +0.102
+     - 0
+     - clean; ``clocks`` failed on clock slew
+     - 508,070
+   * - 11_release_1_1, make signoff
+     - 01abda2, fresh clone, empty build folder
+     - release 1.0 half: whole sign-off run, SIGNOFF PASS
+     - +1.35
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 465,962
+   * - 11_release_1_1, --release
+     - ECO run 19 (stage of 01abda2), working checkout
+     - whole sign-off run of the ECO at the release bars, SIGNOFF FAIL
+     - +0.874
+     - 0
+     - +0.102
+     - 0
+     - clean; ``clocks`` failed on clock slew
+     - 508,067
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review
