@@ -6,8 +6,7 @@ ECO_NETLIST ?= $(ECO_SYNTH_DIR)/scheldt_cal.v
 ECO_FLOW ?= $(ECO_DIR)/flow
 ECO_START := $(FLOW)/10_eco.odb
 
-ECO_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW) START_ODB=$(ECO_START) PATCH=$(ECO_FLOW)/patch.tcl PDK_ROOT=$(PDK_ROOT) \
-    START_SPEF_SLOW=$(FLOW)/10_eco.slow.spef START_SPEF_FAST=$(FLOW)/10_eco.fast.spef
+ECO_ENV = $(FLOW_ENV) FLOW_DIR=$(ECO_FLOW) START_ODB=$(ECO_START) PATCH=$(ECO_FLOW)/patch.tcl PDK_ROOT=$(PDK_ROOT)
 ECO_SUM = $(ROUTE_SUM) flow/eco_stage.mk flow/eco/procs.tcl
 
 .PHONY: eco-route eco-diff eco-force
@@ -18,11 +17,8 @@ $(ECO_FLOW)/eco_0_diff.md5: eco-force $(SYNTH_NETLIST) $(ECO_NETLIST) $(FLOW)/fi
 	@tools/stamp.sh $@ -- flow/eco/netlist_diff.py flow/eco_stage.mk $(SYNTH_NETLIST) $(ECO_NETLIST) $(FLOW)/final.v \
 	    $(SLOW_LIB) $(SC_LEF) $(MACRO_LEFS)
 
-$(ECO_FLOW)/eco_0_headroom.md5: eco-force $(FLOW)/10_eco.md5
-	@$(ECO_SUM) flow/eco/00_headroom.tcl scripts/clock_sinks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW)/10_eco.md5
-
-$(ECO_FLOW)/eco_1_edit.md5: eco-force $(ECO_FLOW)/eco_0_diff.md5 $(ECO_FLOW)/eco_0_headroom.md5
-	@$(ECO_SUM) flow/eco/01_edit.tcl $(ECO_FLOW)/eco_0_diff.md5 $(ECO_FLOW)/eco_0_headroom.md5
+$(ECO_FLOW)/eco_1_edit.md5: eco-force $(ECO_FLOW)/eco_0_diff.md5
+	@$(ECO_SUM) flow/eco/01_edit.tcl scripts/clock_sinks.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(ECO_FLOW)/eco_0_diff.md5
 
 $(ECO_FLOW)/eco_2_repair.md5: eco-force $(ECO_FLOW)/eco_1_edit.md5
 	@$(ECO_SUM) flow/eco/02_repair.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(ECO_FLOW)/eco_1_edit.md5
@@ -42,11 +38,8 @@ $(ECO_FLOW)/eco_0_diff.rpt: $(ECO_FLOW)/patch.tcl
 
 eco-diff: $(ECO_FLOW)/patch.tcl
 
-# stages: the clock headroom of release 1.0's layout, then the edit
-$(ECO_FLOW)/eco_0_headroom.txt: $(ECO_FLOW)/eco_0_headroom.md5 $(ECO_START) $(FLOW)/10_eco.slow.spef
-	$(ECO_ENV) $(PNR) -log $(ECO_FLOW)/eco_0_headroom.log flow/eco/00_headroom.tcl
-
-$(ECO_FLOW)/eco_1_edit.odb: $(ECO_FLOW)/eco_1_edit.md5 $(ECO_FLOW)/patch.tcl $(ECO_START) $(ECO_FLOW)/eco_0_headroom.txt
+# stages: the edit, with its clock balancing, then repair, route and finish
+$(ECO_FLOW)/eco_1_edit.odb: $(ECO_FLOW)/eco_1_edit.md5 $(ECO_FLOW)/patch.tcl $(ECO_START)
 	$(ECO_ENV) $(PNR) -log $(ECO_FLOW)/eco_1_edit.log flow/eco/01_edit.tcl
 
 $(ECO_FLOW)/eco_2_repair.odb: $(ECO_FLOW)/eco_2_repair.md5 $(ECO_FLOW)/eco_1_edit.odb

@@ -169,6 +169,21 @@ proc output_of {inst} {
   return ""
 }
 
+# the pin that drives a net, and its cell, or "" for none
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  set iterm [driver_pin $net]
+  return [expr {$iterm eq "" ? "" : [$iterm getInst]}]
+}
+
 # the chain successor of a register: the scan input that its output reaches,
 # through buffers and hold delay cells, or a scan output port
 proc chain_successor {inst} {
@@ -231,12 +246,7 @@ while {[llength $work]} {
   if {$net eq "NULL" || [$net isSpecial] || [live_loads $net] > 0} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver $net]
   if {$driver ne ""} {
     set master [$driver getMaster]
     if {[$master isBlock] || [$driver findITerm CLK] ne "NULL" || [$driver findITerm GATE] ne "NULL" ||
@@ -503,12 +513,7 @@ proc move_pin {iterm net} {
 
 # the clock of a new register comes from its clock gate or any copy of it
 proc clock_sources {net} {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [driver_pin $net]
   set nets [list $net]
   if {$driver ne ""} {
     set name [[$driver getInst] getName]
@@ -590,12 +595,7 @@ proc synchronizer_second {inst} {
     if {$net eq $data} {
       return 1
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || ![regexp {__(buf|dlygate|dlymetal|clkbuf)} [[$driver getMaster] getName]]} {
       return 0
     }
@@ -643,11 +643,33 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "$stitched registers stitched into the chains"
 
-# a leaf that took many new registers gets twins, copies of its buffer on the
-# same parent net, which drive them, so that its old sinks keep their latency
-set twins 0
-set twins_of [dict create]
-set twin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# the new registers get twins of the clock leaves: clock buffers that drive
+# them in compact groups, each twin amid its group, so that the old leaves keep
+# their load, slew and latency. Run 19 gave a twin up to 16 sinks, in strips
+# across all the new registers of its leaf, and stood it beside its trunk: its
+# nets ran 650 to 780 um, and 168 sinks broke the clock slew limit at tt.
+
+# items {x y payload} halved along the longer side of their box until a part
+# holds at most $limit items within a box of $span um (half perimeter)
+proc halve {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set wy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && $wx + $wy <= [dbu $span])} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$wx >= $wy ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [halve [lrange $sorted $half end] $limit $span]]
+}
+
+# the sizes that balancing chooses among; a twin starts at the middle one
+set twin_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# the new sinks below each parent net, the input net of their leaves' driver
+set by_parent [dict create]
 dict for {name count} $leaf_added {
   set leaf [$block findNet $name]
   set driver ""
@@ -659,121 +681,261 @@ dict for {name count} $leaf_added {
       lappend added_sinks $iterm
     }
   }
-  set old [expr {[llength [$leaf getITerms]] - 1 - [llength $added_sinks]}]
-  if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]] ||
-      [llength $added_sinks] <= max(4, int(0.2 * $old))} {
+  if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
     continue
   }
   set parent [[find_pin $driver A] getNet]
-  set added_sinks [lsort -command {apply {{a b} {expr {[lindex [pin_point $a] 0] - [lindex [pin_point $b] 0]}}}} $added_sinks]
-  # sixteen sinks at most a twin: run 6's twin of 22 spread sinks (0.21 pF) was
-  # the one leaf over the insertion limit
-  set parts [expr {int(ceil([llength $added_sinks] / 16.0))}]
-  set size [expr {int(ceil(double([llength $added_sinks]) / $parts))}]
-  for {set first 0} {$first < [llength $added_sinks]} {incr first $size} {
-    set part [lrange $added_sinks $first [expr {$first + $size - 1}]]
-    # the strongest clock buffer whatever the leaf's own, since a twin stands
-    # beside its trunk and drives the wire to its sinks (run 10: a clkbuf_4 twin
-    # with ten sinks, 0.14 pF, was the one leaf over the insertion limit)
-    set twin [odb::dbInst_create $block $twin_master eco_clock_leaf_[incr twins]]
+  foreach iterm $added_sinks {
+    dict lappend by_parent [$parent getName] [concat [pin_point $iterm] [list $iterm]]
+  }
+}
+
+# A parent's twins hang on one copy of its driver (a trunk) beside that driver,
+# as the tree's first level drives its leaves, so that the parent gains one
+# pin, its old leaves keep their latency, and the new leaves stand as many
+# stages deep as the old ones (run 4: seven twins on one parent net made its old
+# leaves 3.53 ns late; run 20: eight trunks on one clock gate's net made every
+# sink below it 0.45 ns later). A parent takes two trunks of six twins at most,
+# or two copies of a clock gate, the weaker driver, of three. Where a clock
+# gate drives the parent's driver, that gate is copied too, and its copy drives
+# one trunk of eight twins at most (run 20: a trunk on a gate's net made its old
+# sinks 0.05 ns later, a second 0.04 more). A twin takes
+# sixteen sinks within 150 um where that allows, more and wider where it
+# doesn't (run 20: ten sinks within 100 um gave nine twins to one trunk, whose
+# stage then took 0.41 ns).
+set twins {}
+set trunks 0
+
+# a copy of a clock gate beside it, NAME_copyN on the same clock, enable and
+# scan enable, as the tree stage copies one
+proc copy_gate {gate} {
+  set base [regsub {_copy[0-9]+$} [$gate getName] ""]
+  set index 1
+  while {[$::block findInst ${base}_copy$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $::block [$gate getMaster] ${base}_copy$index]
+  foreach pin {CLK GATE SCE} {
+    move_pin [find_pin $copy $pin] [[find_pin $gate $pin] getNet]
+  }
+  set net [odb::dbNet_create $::block ${base}_copy${index}_clock]
+  $net setSigType CLOCK
+  [find_pin $copy GCLK] connect $net
+  $copy setLocation {*}[$gate getLocation]
+  $copy setPlacementStatus PLACED
+  lappend ::new_cells $copy
+  dict set ::is_new [$copy getName] 1
+  incr ::trunks
+  return $copy
+}
+dict for {name items} $by_parent {
+  set parent [$block findNet $name]
+  set driver [net_driver $parent]
+  set gate [expr {$driver ne "" && [regexp {__sdlclkp_} [[$driver getMaster] getName]]}]
+  set copied [expr {$gate || ($driver ne "" && [regexp {__clkbuf_} [[$driver getMaster] getName]])}]
+  set per_trunk 6
+  set capacity 12
+  if {$gate} {
+    set per_trunk 3
+    set capacity 6
+  }
+  set source ""
+  set grand ""
+  if {$copied && !$gate} {
+    set source [[find_pin $driver A] getNet]
+    set above [net_driver $source]
+    if {$above ne "" && [regexp {__sdlclkp_} [[$above getMaster] getName]]} {
+      set grand $above
+      set per_trunk 8
+      set capacity 8
+    }
+  }
+  foreach {limit span} {16 150 24 200 32 300 64 2000} {
+    set groups [halve $items $limit $span]
+    if {[llength $groups] <= $capacity} {
+      break
+    }
+  }
+  set group_twins {}
+  foreach group $groups {
+    set index [expr {[llength $twins] + 1}]
+    set twin [odb::dbInst_create $block [$db findMaster [lindex $twin_sizes 2]] eco_clock_leaf_$index]
     move_pin [find_pin $twin A] $parent
-    set net [odb::dbNet_create $block eco_clock_leaf_${twins}_clock]
+    set net [odb::dbNet_create $block eco_clock_leaf_${index}_clock]
     $net setSigType CLOCK
     [find_pin $twin X] connect $net
     set sx 0
     set sy 0
-    foreach iterm $part {
+    foreach item $group {
+      lassign $item px py iterm
       move_pin $iterm $net
-      lassign [pin_point $iterm] px py
       set sx [expr {$sx + $px}]
       set sy [expr {$sy + $py}]
     }
-    # amid its sinks, since the parent net is the shorter of the two
-    $twin setLocation [expr {int($sx / [llength $part])}] [expr {int($sy / [llength $part])}]
+    $twin setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
     $twin setPlacementStatus PLACED
+    lappend twins $twin
+    lappend group_twins [concat [$twin getLocation] [list $twin]]
     lappend new_cells $twin
     dict set is_new [$twin getName] 1
-    dict lappend twins_of [$parent getName] $twin
   }
-}
-
-# the twins of one parent net hang on a copy of that net's own driver, so that
-# the parent keeps its load, its old leaves their latency, and the new leaves
-# stand as many stages deep as the old ones (run 4: seven twins on one parent
-# net made it 0.1 ns slower and its old leaves 3.53 ns late)
-# A parent with three twins or fewer keeps them on its own net, amid their
-# sinks: a trunk that drives so few is fast, and its sinks came up to 0.2 ns
-# before every old sink (run 12), over the skew limit against the obs and
-# ring trees in shift. A parent whose old sinks stand within 0.18 ns of the
-# insertion limit in release 1.0 takes no load, though: its twins go on a trunk
-# (run 14: two distant twins on the config gate's parent made its sinks 0.17 ns
-# later, 3.52 ns).
-set latest_arrival [dict create]
-set handle [open $::env(FLOW_DIR)/eco_0_headroom.txt]
-foreach line [split [read $handle] \n] {
-  if {[llength $line] == 2} {
-    dict set latest_arrival [lindex $line 0] [lindex $line 1]
-  }
-}
-close $handle
-set trunks 0
-dict for {name group} $twins_of {
-  set parent [$block findNet $name]
-  set crowded [expr {[dict exists $latest_arrival $name] && [dict get $latest_arrival $name] > 3.5 - 0.18}]
-  if {[llength $group] <= 3 && !$crowded} {
+  if {!$copied} {
     continue
   }
-  set driver ""
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  if {$grand ne ""} {
+    set source [[find_pin [copy_gate $grand] GCLK] getNet]
+  }
+  foreach part [halve $group_twins $per_trunk 1e6] {
+    if {$gate} {
+      # a gate that drives leaves itself is the trunk (run 8: ten twins on one
+      # gate's net made it 0.3 ns slower)
+      set net [[find_pin [copy_gate $driver] GCLK] getNet]
+    } else {
+      set trunk [odb::dbInst_create $block [$driver getMaster] eco_clock_trunk_[incr trunks]]
+      move_pin [find_pin $trunk A] $source
+      set net [odb::dbNet_create $block eco_clock_trunk_${trunks}_clock]
+      $net setSigType CLOCK
+      [find_pin $trunk X] connect $net
+      # beside the driver that it copies, so that the net above gains no more
+      # than a stub (run 5: placed at its twins, 100 um and more away, it
+      # slowed a gate by 0.2 ns)
+      $trunk setLocation {*}[$driver getLocation]
+      $trunk setPlacementStatus PLACED
+      lappend new_cells $trunk
+      dict set is_new [$trunk getName] 1
+    }
+    foreach item $part {
+      move_pin [find_pin [lindex $item 2] A] $net
     }
   }
-  if {$driver eq ""} {
-    continue
-  }
-  if {[regexp {__clkbuf_} [[$driver getMaster] getName]]} {
-    set trunk [odb::dbInst_create $block [$driver getMaster] eco_clock_trunk_[incr trunks]]
-    move_pin [find_pin $trunk A] [[find_pin $driver A] getNet]
-    set net [odb::dbNet_create $block eco_clock_trunk_${trunks}_clock]
-  } elseif {[regexp {__sdlclkp_} [[$driver getMaster] getName]]} {
-    # a clock gate that drives leaves itself is copied as the tree stage
-    # copies one, NAME_copyN on the same clock, enable and scan enable (run 8:
-    # ten twins on one gate's net made it 0.3 ns slower)
-    set base [regsub {_copy[0-9]+$} [$driver getName] ""]
-    set index 1
-    while {[$block findInst ${base}_copy$index] ne "NULL"} {
-      incr index
-    }
-    set trunk [odb::dbInst_create $block [$driver getMaster] ${base}_copy$index]
-    incr trunks
-    foreach pin {CLK GATE SCE} {
-      move_pin [find_pin $trunk $pin] [[find_pin $driver $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${base}_copy${index}_clock]
-  } else {
-    continue
-  }
-  $net setSigType CLOCK
-  [find_pin $trunk [expr {[$trunk findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]] connect $net
-  # beside the driver that it copies, so that the net above gains no more than
-  # a stub (run 5: placed at its twins, 100 um and more away, it slowed a gate
-  # by 0.2 ns); its twins beside it, each driving the long wire to its own
-  # sinks (run 9: six twins amid their sinks, 250 um away, put 0.135 pF on a
-  # gate copy; run 13: eight amid their sinks put 0.148 pF on a trunk)
-  $trunk setLocation {*}[$driver getLocation]
-  foreach twin $group {
-    move_pin [find_pin $twin A] $net
-    $twin setLocation {*}[$driver getLocation]
-  }
-  $trunk setPlacementStatus PLACED
-  lappend new_cells $trunk
-  dict set is_new [$trunk getName] 1
 }
-if {$twins} {
+if {[llength $twins]} {
   legalize
 }
-puts "$twins leaf buffers added beside crowded clock leaves, under $trunks copies of their parents' drivers"
+puts "[llength $twins] leaf buffers added amid the new sinks, under $trunks copies of clock buffers and gates"
+
+# balancing, on the placement's parasitics at ss: a twin whose sinks' slew
+# exceeds 0.16 ns grows a size. One whose sinks arrive after 3.40 ns grows if
+# its load is felt (slew over 0.10 ns); if it is light (slew under 0.08 ns), its
+# trunk is the slow stage, and it shrinks to ease that (run 20: light twins
+# grown to the largest size came 0.06 ns later). One whose sinks arrive before
+# 3.10 ns shrinks a size. None shrinks below the size that its slew needed.
+# A trunk buffer all of whose twins arrive before 3.10 ns shrinks a size, down
+# to clkbuf_4 (run 20: twins held at their size by slew came 0.11 ns early).
+# The window stands inside release 1.0's insertion (3.06 to 3.34 ns routed)
+# with the placement estimate's error of ECO run 17 (within 0.07 ns of the
+# routed figure) in hand, below the insertion limit of 3.5 ns, and keeps the
+# new sinks late enough for the skew across the three trees in shift.
+source flow/timing.tcl
+source scripts/clock_sinks.tcl
+set ::clock_tree_built 1
+read_corner_constraints
+set sink_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [[$block findITerm [get_full_name $pin]] getId] $pin
+}
+proc twin_sinks {twin} {
+  set result {}
+  foreach iterm [[[find_pin $twin X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![dict exists $::sink_pins [$iterm getId]]} {
+        error "[[$iterm getInst] getName] on [$twin getName]'s net is no register clock pin"
+      }
+      lappend result [dict get $::sink_pins [$iterm getId]]
+    }
+  }
+  return $result
+}
+proc twin_timing {twin} {
+  set latest ""
+  set slew 0.0
+  foreach pin [twin_sinks $twin] {
+    set value [arrival $pin func_slow]
+    if {$latest eq "" || $value > $latest} {
+      set latest $value
+    }
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  return [list $latest $slew]
+}
+proc range_text {values} {
+  if {[llength $values] == 0} {
+    return "none"
+  }
+  return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set early 3.10
+set late 3.40
+set slew_cap 0.16
+set floor [dict create]
+for {set round 1} {$round <= 6 && [llength $twins]} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  set shrunk 0
+  set range {}
+  set trunk_latest [dict create]
+  foreach twin $twins {
+    lassign [twin_timing $twin] latest slew
+    lappend range $latest
+    set trunk [[[find_pin $twin A] getNet] getName]
+    if {![dict exists $trunk_latest $trunk] || $latest > [dict get $trunk_latest $trunk]} {
+      dict set trunk_latest $trunk $latest
+    }
+    set index [lsearch $twin_sizes [[$twin getMaster] getName]]
+    if {$slew > $slew_cap && $index < 3} {
+      dict set floor [$twin getName] [expr {$index + 1}]
+    }
+    set lowest 0
+    if {[dict exists $floor [$twin getName]]} {
+      set lowest [dict get $floor [$twin getName]]
+    }
+    if {$index < 3 && ($slew > $slew_cap || ($latest > $late && $slew > 0.10))} {
+      $twin swapMaster [$db findMaster [lindex $twin_sizes [expr {$index + 1}]]]
+      incr grown
+    } elseif {$index > $lowest && (($latest > $late && $slew < 0.08 && $index > 1) || $latest < $early)} {
+      $twin swapMaster [$db findMaster [lindex $twin_sizes [expr {$index - 1}]]]
+      incr shrunk
+    }
+  }
+  dict for {name latest} $trunk_latest {
+    if {![regexp {^eco_clock_trunk_[0-9]+_clock$} $name] || $latest >= $early} {
+      continue
+    }
+    set trunk [$block findInst [regsub {_clock$} $name ""]]
+    set index [lsearch $twin_sizes [[$trunk getMaster] getName]]
+    if {$index > 1} {
+      $trunk swapMaster [$db findMaster [lindex $twin_sizes [expr {$index - 1}]]]
+      incr shrunk
+    }
+  }
+  puts [format "balancing, round %d: new sinks %s at ss, %d twins grown, %d shrunk" \
+    $round [range_text $range] $grown $shrunk]
+  if {$grown + $shrunk == 0} {
+    break
+  }
+}
+legalize
+estimate_parasitics -placement
+set sizes [dict create]
+set worst_slew 0.0
+set range {}
+foreach twin $twins {
+  dict incr sizes [[$twin getMaster] getName]
+  lassign [twin_timing $twin] latest slew
+  lappend range $latest
+  set worst_slew [expr {max($worst_slew, $slew)}]
+}
+set all {}
+dict for {pin clock} [clock_sinks] {
+  if {$clock eq "clk_core"} {
+    lappend all [arrival $pin func_slow]
+  }
+}
+puts [format "balanced: twins' sinks %s, worst slew %.3f ns; every clk_core sink %s (placement estimate, ss)" \
+  [range_text $range] $worst_slew [range_text $all]]
+dict for {master count} $sizes {
+  puts [format "  %4d twins of %s" $count $master]
+}
 
 # every pin of a new cell connected, and every net with one driver
 foreach inst $new_cells {
