@@ -387,13 +387,88 @@ the sign-off command's worst pin and value (217 ps).
      - the placement estimate put the old leaves of one lane gate at 3.68 ns:
        five trunks on one clock gate's output slowed the gate
 
-No variant met the slew, skew and insertion limits at once. Release 1.1's
-layout is run 15's stage (commit 01abda2), rebuilt by ``make eco-route`` as
-run 19 with the same stage report and the same frozen list (compared
-with diff). Its
-clock slew at the sinks stays open: meeting it needs the twins and trunks
-sized and placed against measured arrivals and slews (a balancing step on
-the routed database), which the stage does not have.
+No variant of runs 16 to 18 met the slew, skew and insertion limits at once.
+Run 19 rebuilt run 15's stage (commit 01abda2) by ``make eco-route`` with the
+same stage report and the same frozen list (compared with diff); its layout
+is the one that the first ``--release`` run judged
+(`11_release_1_1.rst <11_release_1_1.rst>`_).
+
+Run 20: compact twins, sized on the placement estimate
+------------------------------------------------------
+
+Reading run 19's twins on its extracted parasitics at tt showed the cause:
+the stage cut a leaf's new sinks into strips by x alone, so that a twin's
+sinks spread over up to 540 um (net half perimeter) and its routed net ran
+650 to 780 um, and the twin stood beside its trunk, away from all of them.
+Twins of eight sinks (run 17) were no better, for the same reason.
+
+The stage of run 20 (commit 7d81de1):
+
+- gathers the new sinks below each parent net and halves them along the
+  longer side of their box until a group holds sixteen sinks within 150 um
+  (wider only where the parent's trunks would otherwise take more than
+  twelve twins); each group gets a twin amid it;
+- hangs a parent's twins on one or two copies of the parent's driver, six
+  twins to a trunk, beside the driver; where a clock gate drives the parent's
+  driver, the gate is copied too and its copy drives one trunk of eight (a
+  second trunk on a gate's output made the gate's old sinks 0.04 ns later in
+  the placement estimate), and a gate that drives leaves itself is copied as
+  before, three twins to a copy;
+- gives the old leaves no new sinks;
+- sizes the twins (clkbuf_2 to clkbuf_16) and the buffer trunks in rounds on
+  the placement parasitics at ss: a twin grows when its sinks' slew exceeds
+  0.16 ns, or when they arrive after 3.40 ns and its load is felt; a light
+  late twin shrinks to ease its trunk; a twin whose sinks arrive before
+  3.10 ns shrinks, and so does a trunk all of whose twins do. The slew bound
+  stands for 150 ps at tt: on run 19's layout the routed slew at tt was 0.68
+  to 0.84 times the placement estimate at ss;
+- and the headroom step of run 15 is no longer needed.
+
+The stage's log (placement estimate, ss): 73 twins (43 clkbuf_8, 29
+clkbuf_16, 1 clkbuf_4) under 38 copies of clock buffers and gates; the
+twins' sinks 3.114 to 3.441 ns, worst sink slew 0.159 ns; every clk_core sink
+3.113 to 3.455 ns. Routed (``make eco-route``, 7.4 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Run 20
+     - Read by
+   * - Clock slew at register pins, tt
+     - 217 ps, 168 of 9,020 over 150 ps
+     - 140 ps, none over
+     - tt script of this investigation
+   * - clk_core insertion at ss, registers
+     - 3.066 to 3.463 ns
+     - 3.057 to 3.469 ns
+     - ``make eco-check-routed``
+   * - Skew in clk_core / across the three trees in shift, ss
+     - 0.397 / 0.533 ns
+     - 0.413 / 0.532 ns
+     - ``make eco-check-routed``
+   * - Hold at tt, three modes
+     - +0.210 ns
+     - +0.230 ns
+     - ``make eco-check-routed``
+   * - Hold buffers
+     - 0.36%
+     - 371, 0.36%
+     - ``make eco-check-routed``
+   * - Setup after routing, func at ss
+     - +0.54 ns
+     - +0.56 ns
+     - stage report
+   * - Cells added, removed; nets routed again
+     - 4,077, 305; 8,234
+     - 4,110, 305; 5,565
+     - stage report
+
+The worst tt slew of run 20, 140 ps, is at a release 1.0 leaf
+(``clknet_leaf_22_clock_tap_6_clock``); the twins' worst is lower. Every
+check of ``make eco-check-routed`` passed (hold by class 0 of 51 missed,
+utilization 48.69%, Gray pointer spread 0.89 ns at ss).
 
 Open
 ----
