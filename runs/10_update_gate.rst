@@ -473,7 +473,7 @@ utilization 48.69%, Gray pointer spread 0.89 ns at ss).
 Open
 ----
 
-- The whole ``make signoff`` of release 1.0 and the ECO, and ``signoff run
-  --release`` on the ECO's configuration, recorded in
-  `11_release_1_1.rst <11_release_1_1.rst>`_.
 - Three model targets are missed, with the figures and causes above.
+
+The sign-off runs of release 1.1 on run 20's stage are in
+`11_release_1_1.rst <11_release_1_1.rst>`_.

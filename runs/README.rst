@@ -200,6 +200,33 @@ compares against.
      - 0
      - clean; ``clocks`` failed on clock slew
      - 508,067
+   * - 10_update_gate, ECO run 20
+     - compact clock twins sized on the placement estimate (7d81de1)
+     - ECO routed, partial sign-off run
+     - +0.889
+     - 0
+     - +0.110
+     - 0
+     - 0 routing violations; ``clocks`` passed (131.03 ps)
+     - 508,309
+   * - 11_release_1_1, make signoff
+     - 486ad81, fresh clone, empty build folder
+     - whole sign-off runs of release 1.0 and the ECO, both SIGNOFF PASS
+     - +1.351 / +0.889
+     - 0
+     - +0.139 / +0.110
+     - 0
+     - clean
+     - 465,962 / 508,309
+   * - 11_release_1_1, --release
+     - the ECO layout of that run, in the same clone
+     - whole sign-off run of the ECO at the release bars, SIGNOFF PASS
+     - +0.889
+     - 0
+     - +0.110
+     - 0
+     - clean
+     - 508,309
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

@@ -16,16 +16,16 @@ scheldt_cal,timed_endpoints,42352
 scheldt_cal,wire_length_um,2.49515e+06
 scheldt_cal-eco,bench_block_cycles,1536
 scheldt_cal-eco,bench_trim_update_cycles,133
-scheldt_cal-eco,cell_area_um2,508067
+scheldt_cal-eco,cell_area_um2,508309
 scheldt_cal-eco,core_area_um2,5.05195e+06
 scheldt_cal-eco,die_area_um2,5.3507e+06
 scheldt_cal-eco,excepted_endpoints,1621
 scheldt_cal-eco,exceptions,21
-scheldt_cal-eco,hold_slack_ns,0.102091
+scheldt_cal-eco,hold_slack_ns,0.110272
 scheldt_cal-eco,max_delays_ns,19.047
 scheldt_cal-eco,period_ns,12.698
-scheldt_cal-eco,power_mw,118.044
-scheldt_cal-eco,setup_slack_ns,0.873729
+scheldt_cal-eco,power_mw,117.447
+scheldt_cal-eco,setup_slack_ns,0.888865
 scheldt_cal-eco,synth_cells,36194
-scheldt_cal-eco,timed_endpoints,46061
-scheldt_cal-eco,wire_length_um,2.76578e+06
+scheldt_cal-eco,timed_endpoints,46091
+scheldt_cal-eco,wire_length_um,2.75335e+06

@@ -118,78 +118,79 @@ Open, with their figures and causes:
 - In a fresh clone the sign-off command's `lock` check has no locked copy of
   the limits to compare and reports N/A; in the working checkout it passes.
 
-## Release 1.1, not signed off
+## Release 1.1
 
-Release 1.1 adds an update gate, so that a trim whose segment was on, or off,
-at nearly every instant of a block is not stepped in that block. It is built
-as a functional ECO on release 1.0's routed layout: the RTL, testbench,
-reference model, cases and specification change by the patch
-`eco/update_gate.patch`, which make applies to a copy in `build/eco/src`,
-and the layout change is the scripted stage in `flow/eco/` on release 1.0's
-routed database (`make eco-route`). Release 1.0's sources are unchanged and
-still rebuild its layout (DEF md5 aeaa93e3).
+Release 1.1 is commit 486ad81. It adds an update gate, so that a trim whose
+segment was on, or off, at nearly every instant of a block is not stepped in
+that block. It is built as a functional ECO on release 1.0's routed layout:
+the RTL, testbench, reference model, cases and specification change by the
+patch `eco/update_gate.patch`, which make applies to a copy in
+`build/eco/src`, and the layout change is the scripted stage in `flow/eco/`
+on release 1.0's routed database (`make eco-route`). Release 1.0's sources
+are unchanged and still rebuild its layout (DEF md5 aeaa93e3).
 
-![ECO layout: release 1.0 cells grey, cells added by the change red, clock buffers and gate copy added blue](doc/eco_layout.png)
+![ECO layout: release 1.0 cells grey, cells added by the change red, clock buffers and gate copies added blue](doc/eco_layout.png)
 
-The layout of commit 01abda2's stage (ECO run 19) is not signed off: the
-`--release` run on its configuration failed the sign-off command's `clocks`
-check on the clock slew at the new registers, and no single `make signoff`
-has ended SIGNOFF PASS for both releases. The runs are recorded in
-[runs/10_update_gate.rst](runs/10_update_gate.rst) and
-[runs/11_release_1_1.rst](runs/11_release_1_1.rst).
+It is signed off by two runs, recorded in
+[runs/11_release_1_1.rst](runs/11_release_1_1.rst):
 
-| Figure | Release 1.0 | Release 1.1 (ECO run 19) |
+- `make signoff SIGNOFF_FLAGS=--record` on 486ad81 from a fresh clone with an
+  empty build folder (119 minutes): SIGNOFF PASS for release 1.0 (29 checks)
+  and for the ECO (30 checks, `frozen` and `goals` among them), with every
+  own check passing on both routed designs and the ECO layout's netlist
+  proven equal to the patch's synthesis, register by register.
+- `signoff run signoff/scheldt_cal_eco.toml --release` on that run's ECO
+  layout, with its own output folder: SIGNOFF PASS, 31 checks passed, `lock` and `record` among them, with nothing open.
+
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Walk of current trims, segments 0 to 9 and 53 to 62, 27,000 blocks (model) | 0.72 to 0.84 LSB | 0.05 to 0.06 LSB (target 0.25) |
 | Delay trims of those segments (model) | 0.53 to 0.63 ps | 0.46 to 0.65 ps (target 0.20, missed) |
 | Traffic error, seeds 7, 8, 9 (model) | 0.296, 0.305, 0.307 LSB | 0.294, 0.305, 0.313 LSB (seed 9 missed) |
 | Synthesized cells (sign-off) | 32,728 | 36,194 |
-| Cells added, removed, resized, moved; nets rerouted (sign-off goals) | | 4,059, 303, 0, 0; 8,234 (all goals met) |
-| Setup slack, func at ss (sign-off) | +1.351 ns | +0.874 ns |
-| Hold slack, worst at ss and ff (sign-off) | +0.139 ns | +0.102 ns |
-| Hold at tt (own script) | +0.260 ns func, +0.160 ns shift and capture | +0.210 ns in all three modes |
+| Cells added, removed, resized, moved; nets rerouted (sign-off goals) | | 4,079, 303, 0, 0; 8,148 (all goals met) |
+| Setup slack, func at ss (sign-off) | +1.351 ns | +0.889 ns |
+| Hold slack, worst at ss and ff (sign-off) | +0.139 ns | +0.110 ns |
+| Hold at tt (own script) | +0.260 ns func, +0.160 ns shift and capture | +0.230 ns in all three modes |
 | Hold buffers (own script) | 0.39% | 0.36% |
-| clk_core insertion at ss, registers (own script) | 3.06 to 3.34 ns | 3.07 to 3.46 ns |
+| clk_core insertion at ss, registers (own script) | 3.06 to 3.34 ns | 3.06 to 3.47 ns |
 | Skew, three trees in shift (own script) | 0.52 ns | 0.53 ns |
-| Clock slew at the sinks, tt (sign-off, 150 ps) | met | 217 ps, 168 sinks over: failed |
-| Power, sustained workload (sign-off) | 111.2 mW | 118.0 mW |
+| Clock slew at the sinks, tt (sign-off, 150 ps) | 124.7 ps | 131.0 ps |
+| Power, sustained workload (sign-off) | 111.2 mW | 117.4 mW |
 | Static IR drop, worst rail (sign-off) | 0.037% | 0.037% |
 | DRC, LVS (sign-off) | clean | clean |
 | Bench, coverage, mutants (sign-off) | pass | pass: 100% lines and branches, 29 of 30 and 17 of 20 |
 | Scan shift, reset simulation (own) | pass | pass (8 chains, 9,004 cells) |
-| Whole sign-off run | SIGNOFF PASS (`make signoff`, fresh clone of 01abda2) | SIGNOFF FAIL, clocks (`--release`, working checkout) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS |
 
-Figures of release 1.1 are from the runs of
-[runs/11_release_1_1.rst](runs/11_release_1_1.rst) on the layout of ECO run 19
-(stage of commit 01abda2); the model figures from the patched model study.
+Figures of both releases are from the fresh clone's `make signoff` of
+486ad81; the model figures from the patched model study.
 
 Closed: the update gate, chosen with the reference model (dead band and leak
 rejected with figures); the patched bench, bit-exact against the patched
 model, with a held and a stepped trim, the release 1.0 setting, a ring write
 during an update and each reset in mid-update; mutants on the changed
 modules; the ECO as a scripted stage that takes the changed cones in by
-register name, sweeps dead gates, places with the rest locked, repairs,
-routes incrementally and writes GDS; the layout's netlist proven equal to the
+register name, sweeps dead gates, places with the rest locked, gives the new
+registers clock twins sized on the placement estimate, repairs, routes
+incrementally and writes GDS; the layout's netlist proven equal to the
 patch's synthesis and that to the patched RTL; the `[frozen]` table and the
-change goals; clk_core insertion and skew, hold at tt and by class, the
-hold-buffer share, utilization, the Gray pointer spread, scan shift and the
-reset simulation on the ECO layout; the ECO's hand-off views, each read
-back; release 1.0 reproduced by `make signoff` in a fresh clone (SIGNOFF
-PASS, DEF unchanged).
+change goals; the clock slew, insertion and skew, hold at tt and by class,
+the hold-buffer share, utilization, the Gray pointer spread, scan shift and
+the reset simulation on the ECO layout; the ECO's hand-off views, each read
+back; both releases signed off by one `make signoff` from a fresh clone.
 
 Open, with their figures and causes:
 
-- The clock slew at the new registers breaks the 150 ps limit at tt
-  (217 ps, 168 of 9,004 sinks over, in the `--release` run): the stage hangs the new registers on copies of the
-  clock tree's leaves by rule, and meeting slew, skew and insertion together
-  needs a balancing step against measured arrivals and slews, which it lacks
-  (ECO runs 15 to 18).
-- The whole `make signoff` of both releases has not ended in one run: its
-  release 1.0 half passed in a fresh clone and was stopped as the ECO half
-  began; the ECO's checks ran in the working checkout.
 - Three model targets are missed: the delay trims' walk (0.46 to 0.65 ps
   against 0.20), seed 9's convergence (+16%) and its traffic error (0.313
-  against 0.307 LSB), with their causes in the record.
+  against 0.307 LSB), with their causes in
+  [runs/10_update_gate.rst](runs/10_update_gate.rst).
+- The ECO stage balances the new clock leaves on the placement estimate and
+  does not correct them on the routed parasitics; the routed margins are
+  0.031 ns to the insertion limit and 0.068 ns to the skew limit across the
+  three trees in shift.
+- Release 1.0's open items above stand for release 1.1 too.
 
 ## Documents
 
