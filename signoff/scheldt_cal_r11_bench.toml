@@ -1,0 +1,75 @@
+include = "signoff/scheldt_cal.limits.toml"
+name = "scheldt_cal-r11-bench"
+design = "build/2g8/release_1_1/design.json"
+
+# release 1.1's RTL and layout at 78.75 MHz, judged with the grade's testbench
+# (the update gate's patch, then the grade's testbench patch), to show that
+# the testbench patch loses none of the released testbench's checks
+[vars]
+flow = "build/eco/flow"
+synth = "build/eco/synth"
+
+[files]
+synth = "$synth/scheldt_cal.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# run-time copies of the kit's views, as for release 1.1
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib", fast = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops and chains are added by the layout flow after the floorplan and the first global placement"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_obs_fifo.write_gray_q", "u_obs_fifo.read_gray_q", "u_obs_fifo.overflow_flag_q", "u_obs_fifo.overflow_ack_q", "u_config_sync.request_q", "u_config_sync.acknowledge_q"]
+reason = "Gray-coded FIFO pointers, the overflow flag and its acknowledge, and the four-phase request and acknowledge of the ring handshake, each through a two-stage cal_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_obs_fifo.memory_q"]
+to = ["u_obs_fifo.word_q"]
+reason = "FIFO words are read only below the synchronized write pointer, so a word is static when the read side takes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.request_write_q", "u_config_sync.request_address_q", "u_config_sync.request_data_q"]
+reason = "the ring command is held static while the request is high, and the core copies it only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.response_q"]
+to = ["u_config_sync.complete_data_q"]
+reason = "the core holds the read response static while the acknowledge is high, and the ring copies it only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_obs_n", "rst_ring_n"]
+reason = "each reset port reaches its own domain's reset synchronizer and, as a synchronous clear, a cal_sync in each other domain that it resets"
+
+[[coverage.exclude]]
+module = "cal_registers"
+text = ["end else if (register_write) begin"]
+reason = "the configuration registers' clock gate opens only for a ring write, during a core reset, which takes priority, or with scan_en high, when the netlist's scan flip-flops shift instead of holding, so no functional input reaches the hold arm"
