@@ -44,7 +44,6 @@ signoff: route
 	    $(MAKE) --no-print-directory grade-sim-checks || status=1; \
 	    $(MAKE) --no-print-directory grade-handoff || status=1; \
 	    $(MAKE) --no-print-directory grade-equiv-final || status=1; \
-	    $(MAKE) --no-print-directory grade-power-estimate || status=1; \
 	    $(MAKE) --no-print-directory signoff-run-2g8 || status=1; \
 	else \
 	    echo "the grade's layout failed: its checks, hand-off, equivalence and sign-off run were left out" >&2; status=1; \

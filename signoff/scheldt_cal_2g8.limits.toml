@@ -149,3 +149,9 @@ max = 1536
 figure = "bench_trim_update_cycles"
 max = 140
 
+
+# outline: the grade's core at 46% and 1.6:1 from its own netlist after the scan swap
+# (465,947 um2 of cells, 1,901,004 um2 of macros), with the margins of the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 5460000

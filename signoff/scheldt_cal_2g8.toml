@@ -76,8 +76,3 @@ reason = "each reset port reaches its own domain's reset synchronizer and, as a 
 module = "cal_registers"
 text = ["end else if (register_write) begin"]
 reason = "the configuration registers' clock gate opens only for a ring write, during a core reset, which takes priority, or with scan_en high, when the netlist's scan flip-flops shift instead of holding, so no functional input reaches the hold arm"
-
-# outline: the grade's core at 46% and 1.6:1 from its own netlist after the scan swap, with the margins of the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 5460000
