@@ -2,7 +2,8 @@
 # landing checks: function group, flow to global placement, equivalence,
 # early sign-off, the floorplan check, the update gate's bench and the
 # equivalence of its synthesized netlist, and for the 2.8 GS/s grade its
-# flow to global placement, floorplan check, equivalence and early sign-off
+# testbench on its own copy, flow to global placement, floorplan check,
+# equivalence and early sign-off
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -44,6 +45,11 @@ early() {
     signoff run signoff/scheldt_cal.toml --early build/flow/03_global_place.def --out build/signoff/ci-early -j 8
 }
 
+grade_function_group() {
+    make grade-src &&
+    signoff run signoff/scheldt_cal_2g8.toml --only design,bench --out build/signoff/ci-2g8-function -j 8
+}
+
 grade_early() {
     signoff run signoff/scheldt_cal_2g8.toml --early build/2g8/flow/03_global_place.def --out build/signoff/ci-2g8-early -j 8
 }
@@ -56,11 +62,12 @@ step equivalence make equiv EQUIV_NETLIST=build/flow/03_global_place.v EQUIV_DIR
 step early early
 step eco_function eco_function_group
 step eco_equivalence make eco-equiv
+step grade_function grade_function_group
 step grade_flow make grade-flow-ci
 step grade_equivalence make grade-equiv-placed
 step grade_early grade_early
 
-for name in function early eco_function grade_early; do
+for name in function early eco_function grade_function grade_early; do
     if [ -f "build/ci/$name.log" ] && ! verdict "build/ci/$name.log"; then
         echo "$name: no passing verdict line"
     fi
