@@ -635,6 +635,13 @@ grade carries release 1.1's function, the update gate included, and is laid
 out anew from its own netlist, so its floorplan is sized from that netlist in
 the same way as above.
 
+Every count in the design is in clock cycles, so the function and the cycle
+figures are release 1.1's. What is given in nanoseconds stays so: each reset
+is held low for at least 400 ns, which is 35 clk_core cycles at 87.5 MHz, and
+a ring command completes within 2,400 ns of its acceptance, about 210
+clk_core cycles. The ring carries fewer frames between two core events than
+at 78.75 MHz.
+
 The port budgets are the neighbours' own delays and stay in nanoseconds. At
 the slow corner a clk_core path has 11.428 ns less 0.38 ns of uncertainty
 and 5% derates, about 10.5 ns. After the 5.1 ns reference input about 5.9 ns

@@ -155,33 +155,20 @@ flow through global placement with the floorplan and scan check, the
 equivalence of its placed netlist and its early sign-off run. It ends with a
 line `N passed, N failed`, in about 18 minutes on an idle machine.
 
-Other targets:
+The whole build and sign-off of all three designs, from a clean checkout
+(about three and a half hours):
 
-| Target | Result |
-|---|---|
-| `make synth` | synthesized netlist in `build/synth/` |
-| `make route` | the flow from synthesis to the routed design and GDS in `build/flow/` |
-| `make check-routed` | own checks on the routed design: clock insertion and skew, hold buffers, hold at tt in the three modes, hold by class, utilization, Gray pointer spread |
-| `make check-routed-bad-input` | each of those checks on a bad input, where it must fail |
-| `make sim-checks` | scan shift through every chain and the four-state reset simulation of the routed netlist |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and the clock insertion file in `build/handoff/`, each view read back and checked |
-| `make handoff-views-check` | the view checks alone, on the files in `build/handoff/` |
-| `make sram-slew` | the worst slew at each class of SRAM input at ss and ff |
-| `make layout-picture`, `make clock-trunk-picture` | `doc/layout.png` and `doc/clock_trunk.png` from the routed design |
-| `make signoff` | everything from a clean checkout to GDS, the own checks, the hand-off, then a whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), for release 1.0, then for the release 1.1 ECO, then for the 2.8 GS/s grade |
-| `make eco-src`, `make eco-synth`, `make eco-equiv` | the patched copy, its synthesis, and its equivalence with the patched RTL |
-| `make eco-route` | the release 1.1 ECO on release 1.0's routed database, in `build/eco/flow` |
-| `make eco-check-routed`, `make eco-sim-checks`, `make eco-handoff`, `make eco-equiv-final` | the own checks, hand-off and equivalence of the ECO layout |
-| `make eco-picture` | `doc/eco_layout.png`, the ECO layout with the added cells marked (`scripts/eco_picture.py`) |
-| `make grade-synth` | the patched copy synthesized at the grade's period, in `build/2g8/synth` |
-| `make grade-route` | the grade's own layout, from its synthesis to the routed design and GDS, in `build/2g8/flow` |
-| `make grade-check-routed` | the own checks on the grade's routed design |
-| `make grade-sim-checks` | scan shift and the reset simulation of the grade's routed netlist |
-| `make grade-handoff` | the grade's hand-off views, each read back and checked, in `build/2g8/handoff` |
-| `make grade-equiv`, `make grade-equiv-final` | the grade's synthesized netlist against the patched RTL, and its routed netlist against that synthesis |
-| `make signoff-run-2g8` | the grade's whole sign-off run on `signoff/scheldt_cal_2g8.toml` |
-| `make grade-power-estimate`, `make eco-power-estimate` | the own estimate of the sustained workload's power and static IR drop, for the grade and, to compare with its sign-off figures, release 1.1 |
-| `make grade-picture` | `doc/layout_2g8.png` from the grade's routed design |
+    make signoff
+
+Release 1.0's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and the
+clock insertion), each read back and checked, in `build/handoff/`
+(`make eco-handoff` and `make grade-handoff` write those of release 1.1 and
+of the grade):
+
+    make handoff
+
+The flow's stages and every other make target are listed in
+[doc/flow.rst](doc/flow.rst).
 
 `build/` should be a link to a folder with room for a few GB (the flow's
 databases and the sign-off reports).
