@@ -125,8 +125,9 @@ release-run-2g8: $(GRADE_DESIGN_JSON)
 	signoff run $(GRADE_CONFIG) --release -j 8 --out build/signoff/scheldt_cal_2g8-release
 
 # release 1.1 with the grade's testbench at 78.75 MHz: design, bench, coverage and mutants
+R11_BENCH_JOBS ?= 8
 grade-bench-r11: $(GRADE_R11_DESIGN_JSON)
-	signoff run signoff/scheldt_cal_r11_bench.toml --only design,bench,coverage,mutants -j 8 \
+	signoff run signoff/scheldt_cal_r11_bench.toml --only design,bench,coverage,mutants -j $(R11_BENCH_JOBS) \
 	    --out build/signoff/scheldt_cal-r11-bench
 
 # the workload run at twelve placements of its capture windows, at both periods
