@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by reading it, one kind of
 failure at a time: ordinary operation; limits, errors and mode changes; and
 the budgets. A second reading of the plan and the requirements added cases
-R-1 to R-5. Each row gives the failing case, its severity, the fix now in the
+R-1 to R-5. The testbench patch of the 2.8 GS/s grade (R-8) was reviewed
+from the specification, the released testbench and the patch alone, four
+times, each review showing its cases by faults forced at the testbench. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The testbench runs are
 named by their plusargs (``test=workload`` and so on).
 
@@ -180,3 +182,28 @@ named by their plusargs (``test=workload`` and so on).
        later, while the overflow flag crosses in four. A window that closes
        before the flag arrives holds only aligned words.
      - Not covered by a test; the reasoning stands alone
+   * - R-8
+     - Found by failing runs at the 2.8 GS/s grade: the testbench placed
+       resets, ring frames and capture windows in nanoseconds against
+       deadlines in clk_core cycles. At 87.5 MHz ``test=workload`` seed 1
+       saw its capture windows move in the traffic loop (delay error 3.287
+       against 3.094 LSB), ``test=resets`` seed 5 missed the update it waits
+       for behind 20 us of ring traffic, and ``test=gate`` seed 10 could not
+       write ``UPDATE_GATE`` before the next replay. The design matched the
+       model in every traced update.
+     - Serious
+     - The grade's testbench patch places each step by clock edges and
+       design events and changes no check. Reviews of earlier versions found
+       four checks weaker, each restored: the update after an observation
+       reset left unchecked twice, and ``UPDATE_GATE`` sampling at a capture
+       start, first for every window and then for one parity. Two narrower
+       cases stay open at 11.428 ns. A ``stalls`` read served in the last
+       cycle before an update starts is not reached, and a capture-start
+       fault confined to lanes 7 to 13 of odd windows passes, since at
+       87.5 MHz a boundary block's reads and a write inside the capture
+       window do not fit in one block.
+     - The twelve runs at 11.428 and 12.698 ns; release 1.1 with the
+       patched testbench (bench, coverage, mutants); the grade's sign-off
+       runs; faults forced at the testbench (``trim_valid`` held low, a
+       trim word inverted, capture-start sampling on odd, even and all
+       windows), each failing at both periods
