@@ -29,6 +29,8 @@ scheldt_cal-eco,setup_slack_ns,0.888865
 scheldt_cal-eco,synth_cells,36194
 scheldt_cal-eco,timed_endpoints,46091
 scheldt_cal-eco,wire_length_um,2.75335e+06
+scheldt_cal_2g8,bench_block_cycles,1536
+scheldt_cal_2g8,bench_trim_update_cycles,133
 scheldt_cal_2g8,cell_area_um2,509633
 scheldt_cal_2g8,core_area_um2,5.14551e+06
 scheldt_cal_2g8,die_area_um2,5.44841e+06
@@ -37,6 +39,7 @@ scheldt_cal_2g8,exceptions,21
 scheldt_cal_2g8,hold_slack_ns,0.131457
 scheldt_cal_2g8,max_delays_ns,17.142
 scheldt_cal_2g8,period_ns,11.428
+scheldt_cal_2g8,power_mw,126.375
 scheldt_cal_2g8,setup_slack_ns,0.878297
 scheldt_cal_2g8,synth_cells,36906
 scheldt_cal_2g8,timed_endpoints,46077
