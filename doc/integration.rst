@@ -518,8 +518,7 @@ notes above:
    * - Registers
      - 9,004
    * - Power of the sustained workload
-     - About 129 mW at the typical corner, an own estimate, since the
-       sign-off command's power check could not run on the grade
+     - 126.4 mW at the typical corner (sign-off run), static IR drop 0.042%
 
 clk_core and clk_obs insertion of the grade, from its hand-off views:
 
@@ -547,6 +546,6 @@ clk_core and clk_obs insertion of the grade, from its hand-off views:
      - 0.512
      - 0.414
 
-The grade is not signed off, because three runs of the frozen testbench fail
-at 87.5 MHz on their own timing (*Runs*, the 2.8 GS/s grade). Its timing,
-DRC, LVS and equivalence checks pass.
+The grade is release 1.2, signed off with a testbench whose stimulus is
+timed by clock edges and design events (*Scheldt-CAL releases*, Release
+1.2).

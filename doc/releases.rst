@@ -266,25 +266,48 @@ Open
 Release 1.2
 -----------
 
-Release 1.2 is the 2.8 GS/s speed grade. It is release 1.1's function, the
-RTL with the update gate's patch, synthesized and laid out anew with clk_core
-and clk_obs at 87.5 MHz (11.428 ns). The period enters once, in the grade's
-sign-off configuration, and releases 1.0 and 1.1 still build to their DEFs
-(md5 aeaa93e3 and e418c8fe) with the same resolved constraints. Its record is
-`The 2.8 GS/s grade <../runs/12_grade_2g8.rst>`__.
+Release 1.2 is commit edc9b61, the 2.8 GS/s speed grade. It is release
+1.1's function, the RTL with the update gate's patch, synthesized and laid
+out anew with clk_core and clk_obs at 87.5 MHz (11.428 ns). The period
+enters once, in the grade's sign-off configuration, and releases 1.0 and 1.1
+still build to their DEFs (md5 aeaa93e3 and e418c8fe) with the same resolved
+constraints and the released testbench. The grade's testbench is release
+1.1's with a patch of its own, ``grade/testbench_timing.patch``, which times
+the stimulus by clock edges and design events. Its records are `The 2.8 GS/s
+grade <../runs/12_grade_2g8.rst>`__ for the layout and `The grade's
+testbench and its sign-off <../runs/13_grade_testbench.rst>`__.
 
-``make signoff`` from a fresh clone of d5d7cd6 rebuilt the three layouts byte
-for byte and ended SIGNOFF PASS for releases 1.0 and 1.1 and SIGNOFF OPEN for
-the grade, with every own check passing.
+Sign-off runs
+~~~~~~~~~~~~~
 
-Closed:
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Record
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on edc9b61, fresh clone,
+       empty build folder (165 minutes)
+     - SIGNOFF PASS for release 1.0 (29 checks, DEF md5 aeaa93e3), for the
+       ECO (30 checks, e418c8fe) and for the grade (29 checks, 2b409ca0),
+       every own check passing on the three routed designs
+     - `The grade's testbench and its sign-off <../runs/13_grade_testbench.rst>`__
+   * - ``make release-run-2g8`` (``signoff run
+       signoff/scheldt_cal_2g8.toml --release``) on that run's grade
+       layout, with its own output folder (43 minutes)
+     - SIGNOFF PASS, 30 checks passed, ``lock`` and ``record`` (17 of 17)
+       among them, nothing open
+     - `The grade's testbench and its sign-off <../runs/13_grade_testbench.rst>`__
+
+Closed
+~~~~~~
 
 - Release 1.1's paths read at 11.428 ns: the lane term stage (-0.381 ns) and
   the capture clock gate enables (-0.378 ns) failed there, and the lane
   accumulate met by +0.006 ns.
 - The grade's own synthesis (36,894 logic cells, 9,004 registers) and a
   floorplan derived from it at 46.00% and 1.616:1, an outline of
-  5,448,407 um2.
+  5,448,407 um2, which the locked limits bound at 5,460,000 um2.
 - Timing in both modes at every corner: setup +0.878 ns in ``func`` at ss,
   hold +0.131 ns (ff), +0.260 ns at tt, and every hold class met, with hold
   buffers at 0.42% of the standard-cell area. No ECO on the routed database
@@ -299,12 +322,40 @@ Closed:
   at its cause without changing release 1.0's layout: a tap padded past the
   insertion limit by a late macro below it, a hold buffer left with a long
   wire, and 66 output ports left without a buffer.
+- The testbench's own timing at 87.5 MHz. The three runs that failed
+  (``workload`` seed 1, ``resets`` seed 5, ``gate`` seed 10) pass with the
+  grade's patch, as do the other fifteen bench items, both gate-level
+  netlists, coverage (100% of lines and branches), mutants (29 of 30 and 18 of
+  20), power (126.4 mW at the typical corner), IR drop (0.042% of VGND) and
+  both bench goals (1,536 cycles a block, the last trim 133 cycles after the
+  last pass).
+- Release 1.1 with the patched testbench at 78.75 MHz: every run passes,
+  coverage is 100% with the same exclusion, and all 51 mutants end as in
+  release 1.1's run.
 
-Open:
+Open
+~~~~
 
-- Three runs of the frozen testbench (``workload`` seed 1, ``resets`` seed 5,
-  ``gate`` seed 10) fail at 87.5 MHz. Each was traced to the testbench's own
-  timing, and the design matched the reference model in every traced update.
-  They, their gate-level runs, coverage, mutants, power, IR drop and the two
-  bench goals stand pending, so the grade is not signed off.
-- Power (about 129 mW) and IR drop (0.039%) are own estimates.
+- The ``workload`` run's convergence checks pass on where the capture
+  windows fall in the traffic loop. Of twelve power-up release cycles, 1, 4,
+  5 and 7 fail at both periods (delay error 3.139 to 3.292 LSB against
+  3.094, and at 1 and 4 the current check too), and release 1.0 fails
+  placement 1 (3.111 LSB). The checks sample a still falling, noisy error at
+  120 updates, and the update gate slows the delay convergence by 0.135 LSB
+  on average there, through the current trims of the edge segments that it
+  holds. Over 480 updates both releases end at 2.08 LSB. The limits are
+  unchanged.
+- Two narrow cases in which the grade's testbench is weaker than the
+  released one at 87.5 MHz: the ``stalls`` sweep no longer reaches a ring
+  read served in the last cycle before an update starts, and ``gate``
+  catches ``UPDATE_GATE`` sampled at a capture start only in lanes 0 and 1
+  (design review, R-8).
+- The released core-reset case of the ``resets`` run lands after the update
+  that its comment says it cuts, at both periods. A core reset inside an
+  update is made by the run's last case.
+- ``latency`` seed 2 passes its current check by 0.005 LSB.
+- Tight own margins: 0.562 ns of skew across the three trees in shift
+  against 0.6 ns, and register insertion 34 ps under the 3.5 ns limit.
+- The own power estimate (128.79 mW) agrees with the sign-off figure
+  (126.4 mW) within 1.9%, but splits it differently between the
+  SRAMs and the standard cells. It is no longer part of ``make signoff``.

@@ -282,6 +282,63 @@ compares against.
      - 0
      - clean
      - 465,962 / 508,309 / 509,633
+   * - 13_grade_testbench, bench
+     - grade, testbench patch of edc9b61
+     - ``design``, ``bench`` of the grade at 11.428 ns: 18 of 18 pass
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, release 1.1 with the grade's testbench
+     - release 1.1's RTL at 12.698 ns, edc9b61
+     - ``design``, ``bench``, ``coverage``, ``mutants``: 100% of lines and
+       branches, mutants 29 of 30 and 17 of 20, each as in release 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, window placements
+     - grade's testbench, edc9b61
+     - ``workload`` seed 1 at 12 placements, both periods: 4 fail the
+       convergence checks at both
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, CI
+     - clean checkout of edc9b61, empty HOME
+     - .ci/run, 12 steps passed in 1,368 s beside a sign-off run (grade
+       bench step 55 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, make signoff
+     - edc9b61, fresh clone, empty build folder
+     - make signoff, three whole sign-off runs: PASS, PASS, PASS (165 minutes)
+     - +1.351 / +0.889 / +0.878
+     - 0
+     - +0.139 / +0.110 / +0.131
+     - 0
+     - clean
+     - 465,962 / 508,309 / 509,633
+   * - 13_grade_testbench, --release
+     - grade layout of that run
+     - signoff run --release, SIGNOFF PASS, 30 checks, record 17 of 17 (43 minutes)
+     - +0.878
+     - 0
+     - +0.131
+     - 0
+     - clean
+     - 509,633
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review
