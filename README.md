@@ -73,9 +73,10 @@ testbench is release 1.1's with a patch of the grade's own
 (`grade/testbench_timing.patch`) that times the stimulus by clock edges and
 design events and changes no check. Its sign-off configuration is
 `signoff/scheldt_cal_2g8.toml` and it builds in `build/2g8/`. It is signed off
-by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone (SIGNOFF PASS for release 1.0, 29 checks, for the ECO, 30 checks, and for the grade, 29 checks) and a
-`--release` run on the grade's layout (SIGNOFF PASS, 30 checks), recorded in
-[runs/13_grade_testbench.rst](runs/13_grade_testbench.rst).
+by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone (SIGNOFF PASS for
+release 1.0, 29 checks, for the ECO, 30 checks, and for the grade, 29 checks)
+and a `--release` run on the grade's layout (SIGNOFF PASS, 30 checks),
+recorded in [runs/13_grade_testbench.rst](runs/13_grade_testbench.rst).
 
 The release notes, with what each release closed, are in
 [doc/releases.rst](doc/releases.rst).
