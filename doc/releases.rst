@@ -345,11 +345,6 @@ Open
   on average there, through the current trims of the edge segments that it
   holds. Over 480 updates both releases end at 2.08 LSB. The limits are
   unchanged.
-- Two narrow cases in which the grade's testbench is weaker than the
-  released one at 87.5 MHz: the ``stalls`` sweep no longer reaches a ring
-  read served in the last cycle before an update starts, and ``gate``
-  catches ``UPDATE_GATE`` sampled at a capture start only in lanes 0 and 1
-  (design review, R-8).
 - The released core-reset case of the ``resets`` run lands after the update
   that its comment says it cuts, at both periods. A core reset inside an
   update is made by the run's last case.

@@ -36,8 +36,9 @@ released testbench, without the RTL.
        cycles, 445.7 ns.
    * - Ring access lead (``stalls``)
      - 199 core cycles, a constant
-     - One ring frame of 49 clk_ring cycles in core cycles, plus 6: 199 at
-       12.698 ns, 220 at 11.428 ns
+     - One ring frame of 49 clk_ring cycles in core cycles, plus 6, rounded
+       to the nearest half cycle. The half is waited as a falling edge of
+       clk_core: 199 cycles at 12.698 ns, 220.5 at 11.428 ns
    * - ``resets``, observation reset during an update
      - ``UPDATE_GATE`` written after the two reads that follow the reset
      - Written first, inside the running replay, then the reset at position
@@ -45,14 +46,13 @@ released testbench, without the RTL.
        next update, for which the core-reset case waits as released.
    * - ``gate``, boundary blocks
      - After each update two trim-state reads (four frames), then the
-       ``UPDATE_GATE`` write
-     - The write first, inside the running replay, then the reads. The
-       first two blocks, which have no reads yet, write at their target's
-       capture start, so that the write lands ahead of its replay.
+       ``UPDATE_GATE`` write in a ring run of its own
+     - The same frames in the same order, sent back to back in one ring
+       run. The write then lands inside its target's capture window at both
+       periods.
    * - ``gate``, last write of 0
-     - Right after the last block's reads
-     - At the start of the next capture window, so that it lands after the
-       capture start and ahead of that window's replay
+     - After the last block's reads, in a ring run of its own
+     - Back to back after the last block's reads, in the same run
 
 No check, comparison, tolerance, limit, watchdog bound, plant setting, seed
 or FIGURE line changed, and no run left the list. Each reset in mid-test
@@ -66,16 +66,18 @@ both periods.
 Review
 ------
 
-The patch was reviewed four times, each time in full by a reviewer given
-only the specification, the released testbench and the patch, who showed
-each weakness with a fault forced on the testbench side. The first three
-reviews found four checks weaker than the released testbench's, and each
-was mended:
+The patch was reviewed six times by a reviewer given only the
+specification, the released testbench and the patch, who showed each
+weakness with a fault forced on the testbench side. The first four reviews
+found six checks weaker than the released testbench's. The fifth found one
+more by arithmetic on the ring timing, because its copy of the test data
+lacked the traffic files and no run could start, and the same fault forced
+on both testbenches confirmed it. Each was mended:
 
 .. list-table::
    :header-rows: 1
 
-   * - Version
+   * - Review
      - Weaker check and the fault that passed it
      - Change
    * - First
@@ -97,62 +99,105 @@ was mended:
        replay start, so a design that samples the register at the capture
        start passed. 40 of the released testbench's 42 boundary writes land
        there at 12.698 ns, and it fails such a design.
-     - The last write of 0 lands in a capture window at both periods. At
-       87.5 MHz a boundary block's two reads and its write do not fit in one
-       block with the write in the capture window, so the boundary writes
-       stay ahead of it.
+     - The last write of 0 was moved into a capture window.
    * - Third
      - That one write falls in a window of one parity. A design whose gate
-       copy for odd windows loads at the capture start passed at both
-       periods, and the released testbench fails it.
-     - The first two boundary blocks, which have no reads to make, write
-       at their target's capture start: one write in a window of each
-       parity.
+       copy for odd windows loads at the capture start passed.
+     - The first two boundary blocks wrote at their target's capture start.
+   * - Fourth
+     - Capture-start sampling was then caught only in lanes 0 and 1. A
+       fault confined to lanes 7 to 13 of odd windows passed in 10 of 10
+       seeds, and the released testbench catches it in 10 of 10.
+     - The boundary blocks are the released ones again, reads and then the
+       write, with the five frames sent back to back in one ring run. The
+       write then lands in its target's capture window at both periods.
+   * - Fourth
+     - At 11.428 ns the ``stalls`` sweep never reached a read served in the
+       last cycle before the update starts: its reads arrived 8.99 to 4.61
+       cycles before the pass end, and that case needs about 9.2. A fault in
+       its reply was caught in 7 of 20 seeds at 12.698 ns and in none at
+       11.428 ns. A lead of 221 cycles reached it but lost the latest case
+       in 3 seeds.
+     - The lead is rounded to the nearest half cycle and the half waited as
+       a falling edge of clk_core: 199 cycles at 12.698 ns, as released, and
+       220.5 at 11.428 ns.
+   * - Fifth
+     - The combined run started right after the update, so the write
+       settled 109 or more cycles before its replay start at 11.428 ns, and
+       237 at 12.698 ns. A testbench model that samples ``UPDATE_GATE`` 40 to
+       100 cycles before the replay start, moved so only within the boundary
+       blocks, passed at both periods. The released testbench catches 40 and
+       more.
+     - The run is timed back from the replay start, so that the write is
+       accepted 8 cycles ahead of the latest moment that the replay still
+       takes.
 
-The final patch (commit edc9b61) passes the twelve runs at both periods,
-and ``gate`` seeds 1 and 2 besides, and fails on each of these faults at
-both periods (first error of each run):
+The testbench-side faults that these reviews used were run again on the
+final patch (commit 8a7f1ce), with the fourth review's probes added in the
+same way to both testbenches. The released testbench was run at 12.698 ns,
+the patched one at both periods, on release 1.1's RTL in the simulator:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   resets 5, trim_valid held low:  no trim update started                              (12.698 and 11.428 ns)
-   resets 5, word 10 inverted:     update starting at cycle 33851 matches no capture window   (12.698 ns)
-                                   update starting at cycle 34363 matches no capture window   (11.428 ns)
-   gate 10, capture start, all:    update starting at cycle 24639 matches no capture window   (both)
-   gate 10, capture start, even:   update starting at cycle 24639 matches no capture window   (both)
-   gate 10, capture start, odd:    update starting at cycle 26175 matches no capture window   (both)
+   * - Fault (run, seeds)
+     - Released, 12.698 ns
+     - Patched, 12.698 ns
+     - Patched, 11.428 ns
+   * - ``trim_valid`` held low after the observation reset (``resets`` 5)
+     - caught
+     - caught
+     - caught
+   * - Bit 0 of word 10 of the next update inverted (``resets`` 5)
+     - caught
+     - caught
+     - caught
+   * - ``UPDATE_GATE`` sampled at the capture start, even, odd and all
+       windows (``gate`` 1 to 10)
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - The same, lanes 7 to 13 or 2 to 18 only, each parity (``gate`` 1 to 10)
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - Sampled at the last pass, after the update, or per pass start, each
+       parity (``gate`` 1 to 10)
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - Sampled 16 to 36 cycles early, boundary blocks only (``gate`` 1 to 10)
+     - 0 of 10
+     - 10 of 10
+     - 10 of 10
+   * - Sampled 40 to 400 cycles early, boundary blocks only (``gate`` 1 to 10)
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - ``stalls`` reply wrong for a read served in the last cycle before the
+       update starts (seeds 1 to 20)
+     - 7 of 20
+     - 7 of 20
+     - 10 of 20
+   * - ``stalls`` reply wrong for each of the four later cases (seeds 1 to
+       20)
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
 
-The fourth review, of the final patch, found the power-up, the ``resets``
-change and the last write of 0 not weaker, and ``resets`` stronger: the
-update of the replay that runs through the observation reset is now checked
-with the written gate, where the released testbench's write was cleared by
-the core reset before any replay sampled it. It found two narrower cases in
-which the final patch is weaker at 11.428 ns. They stay open, since the
-fresh-clone run below had started on this patch:
-
-- ``stalls``: the sweep of ring reads around a pass end no longer reaches
-  the case of a read served in the last cycle before the update starts.
-  The ring stage's tail runs in clk_ring cycles, so at 11.428 ns the
-  arrivals fall between 8.99 and 4.61 cycles before the pass end, and the
-  case needs about 9.2. A fault in the reply of that case was caught in 7
-  of 20 seeds at 12.698 ns and in none at 11.428 ns. A lead of 221 cycles
-  reaches it in all 20 but then misses the latest class in 3.
-- ``gate``: capture-start sampling is caught only through the first two
-  boundary blocks and the last write of 0, in lanes 0 and 1, against about
-  20 windows of each parity in the released testbench. A fault confined to
-  lanes 7 to 13 of odd windows is caught by the released testbench in 10 of
-  10 seeds and by the patched one in none. At 87.5 MHz a boundary block's
-  two reads and a write inside the capture window do not fit between two
-  updates: a version that made the reads first and then waited for the
-  capture start failed "UPDATE_GATE written too late" at 11.428 ns in the
-  third review.
+The released column of the first two rows comes from the earlier reviews.
+A model sampling 8 to 100 cycles late, within the boundary blocks, is
+caught by none of the three, and 600 cycles late by all three. Every
+``gate`` run with the final patch, seeds 1 to 20 at both periods, passes
+and skips the same four windows as the released testbench (written at
+their replay start by the run's earlier cases).
 
 Evidence
 --------
 
 The twelve runs at both periods, on release 1.1's RTL in the simulator
-without the sign-off command, with the final patch (the first version gave
-the same verdicts):
+without the sign-off command, with the final patch (every version gave the
+same verdicts):
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +236,16 @@ Release 1.1 with the grade's testbench
 1.1's limits and RTL at 12.698 ns with the grade's testbench, with ``--only
 design,bench,coverage,mutants``.
 
-On the final patch (commit edc9b61), with 2 jobs beside the fresh-clone
-run below, it took 20 minutes:
+On the final patch (commit 8a7f1ce), with 8 jobs beside the first hour of
+the fresh-clone run below, it took 6 minutes:
 
 .. code-block:: text
 
    PASS  design       14 of 14 items passed, 4 s
-   PASS  bench        18 of 18 items passed, 307 s
-   PASS  coverage     4 of 4 items passed, 319 s
+   PASS  bench        18 of 18 items passed, 68 s
+   PASS  coverage     4 of 4 items passed, 69 s
            note: 2 of 417 points left out, in cal_registers: the configuration registers' clock gate ...
-   PASS  mutants      2 of 2 items passed, 1198 s
+   PASS  mutants      2 of 2 items passed, 349 s
            note: survivor 26 (all): ... cal_trim_update.sv:197: 'ring_serve && !ring_write' stuck at 1 ...
            note: survivor 90 (control): ... cal_sequencer.sv:328: bit 1 of the value after 'activity_tail_q <= 4'd8;' inverted ...
            note: survivor 95 (control): ... cal_obs_fifo.sv:81: '!overflow_ack_synced' stuck at 1 ...
@@ -214,6 +259,11 @@ fresh-clone run of d5d7cd6. All 51 have the same outcome there and here, and
 each caught mutant is caught by the same run, so no mutant's outcome
 differs. The four survivors are release 1.1's.
 
+The outcome of mutant 99 depends on the sign-off command's own proof, not
+on the testbench. A run of the intermediate patch (commit e9246bd) with 12
+jobs on an idle machine proved it equivalent and drew mutant 110 in its
+place, which ``gaps`` seed 3 caught (29 of 30, 18 of 20).
+
 Window placements of the workload run
 -------------------------------------
 
@@ -222,7 +272,7 @@ seed 1 by 0 to 11 core cycles, which moves the capture windows within the
 2,560-cycle traffic loop, and runs each placement at both periods with the
 grade's testbench (``scripts/window_placements.sh``, a probe copy of the
 testbench whose power-up hold grows by whole periods), here on commit
-edc9b61, in 2 minutes; the earlier versions of the patch gave the same
+8a7f1ce, in 2 minutes; every earlier version of the patch gave the same
 table. It fails on a testbench without the power-up hold line and on a run
 that prints no error figures (tried with the released testbench and with an
 empty case folder). The limits are the released testbench's: the current
