@@ -5,7 +5,7 @@ The plan was reviewed against the requirements by reading it, one kind of
 failure at a time: ordinary operation; limits, errors and mode changes; and
 the budgets. A second reading of the plan and the requirements added cases
 R-1 to R-5. The testbench patch of the 2.8 GS/s grade (R-8) was reviewed
-from the specification, the released testbench and the patch alone, six
+from the specification, the released testbench and the patch alone, seven
 times, each review showing its cases by faults forced at the testbench.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The testbench runs are
@@ -195,18 +195,20 @@ named by their plusargs (``test=workload`` and so on).
      - Serious
      - The grade's testbench patch places each step by clock edges and
        design events and changes no check. Reviews of earlier versions found
-       seven checks weaker, each restored: the update after an observation
+       eight checks weaker, each restored: the update after an observation
        reset left unchecked twice, ``UPDATE_GATE`` sampled at a capture start
        (for every window, then for one parity, then outside lanes 0 and 1),
        a ``stalls`` read served in the last cycle before an update starts,
-       and ``UPDATE_GATE`` sampled 40 to 100 cycles before the replay start.
-       A boundary block's reads and write now go in one ring run, timed
-       back from the replay start, and the stall reads' lead is counted to
-       the half cycle.
+       and ``UPDATE_GATE`` sampled 40 to 100 cycles before the replay start
+       or 1,283 to 1,309 cycles after it. A boundary block's reads and write
+       now go in one ring run, timed back from the replay start to land 8 or
+       90 cycles ahead of the latest write that the replay takes, and the
+       stall reads' lead is counted to the half cycle.
      - The twelve runs at 11.428 and 12.698 ns; release 1.1 with the
        patched testbench (bench, coverage, mutants); the grade's sign-off
        runs; faults forced at the testbench (``trim_valid`` held low, a
        trim word inverted, ``UPDATE_GATE`` sampled at a capture start, a
-       last pass, an update, each pass start or 16 to 400 cycles early, a
-       wrong ``stalls`` reply in each arrival case), each caught at both
-       periods as often as by the released testbench or more
+       last pass, an update, each pass start, 16 to 400 cycles early or
+       1,250 to 1,320 late, a wrong ``stalls`` reply in each arrival case),
+       each caught at both periods as often as by the released testbench or
+       more

@@ -66,13 +66,14 @@ both periods.
 Review
 ------
 
-The patch was reviewed six times by a reviewer given only the
+The patch was reviewed seven times by a reviewer given only the
 specification, the released testbench and the patch, who showed each
 weakness with a fault forced on the testbench side. The first four reviews
 found six checks weaker than the released testbench's. The fifth found one
 more by arithmetic on the ring timing, because its copy of the test data
 lacked the traffic files and no run could start, and the same fault forced
-on both testbenches confirmed it. Each was mended:
+on both testbenches confirmed it. The sixth found one more. Each was
+mended:
 
 .. list-table::
    :header-rows: 1
@@ -131,11 +132,21 @@ on both testbenches confirmed it. Each was mended:
      - The run is timed back from the replay start, so that the write is
        accepted 8 cycles ahead of the latest moment that the replay still
        takes.
+   * - Sixth
+     - With every moved write that late, a model that samples
+       ``UPDATE_GATE`` 1,283 to 1,309 cycles after the replay start passed
+       at 12.698 ns (1,283 and 1,286 at 11.428 ns). The released testbench
+       catches it, because its writes land 48 to 52 cycles ahead.
+     - Pairs of blocks alternate 8 and 90 cycles ahead, one pair of each in
+       both window parities, which brackets the released testbench's
+       writes.
 
 The testbench-side faults that these reviews used were run again on the
-final patch (commit 8a7f1ce), with the fourth review's probes added in the
-same way to both testbenches. The released testbench was run at 12.698 ns,
-the patched one at both periods, on release 1.1's RTL in the simulator:
+final patch (commit c6a4cca), with the fourth review's probes added in the
+same way to both testbenches, and the sixth review's for the rows marked
+(6), which move the sampling only for the writes that the patch moves. The
+released testbench was run at 12.698 ns, the patched one at both periods,
+on release 1.1's RTL in the simulator:
 
 .. list-table::
    :header-rows: 1
@@ -166,11 +177,20 @@ the patched one at both periods, on release 1.1's RTL in the simulator:
      - 10 of 10
      - 10 of 10
      - 10 of 10
-   * - Sampled 16 to 36 cycles early, boundary blocks only (``gate`` 1 to 10)
+   * - Sampled 16 to 30 cycles early (6) (``gate`` 1 to 10)
      - 0 of 10
      - 10 of 10
      - 10 of 10
-   * - Sampled 40 to 400 cycles early, boundary blocks only (``gate`` 1 to 10)
+   * - Sampled 40 to 100 cycles early (6), or 40 to 400 within the boundary
+       blocks (``gate`` 1 to 10)
+     - 10 of 10
+     - 10 of 10
+     - 10 of 10
+   * - Sampled 1,250 to 1,280 cycles late (6) (``gate`` 1 to 10)
+     - 0 of 10
+     - 10 of 10
+     - 10 of 10
+   * - Sampled 1,283 to 1,320 cycles late (6) (``gate`` 1 to 10)
      - 10 of 10
      - 10 of 10
      - 10 of 10
@@ -186,8 +206,12 @@ the patched one at both periods, on release 1.1's RTL in the simulator:
      - 20 of 20
 
 The released column of the first two rows comes from the earlier reviews.
-A model sampling 8 to 100 cycles late, within the boundary blocks, is
-caught by none of the three, and 600 cycles late by all three. Every
+A model sampling 10 cycles early or 1,200 late (6), or 8 to 100 late within
+the boundary blocks, is caught by none of the three, and 600 late by all
+three. The sixth review's other faults on the final patch (a corrupted
+reply in ``gate``, ``resets`` and ``stalls``, a mis-sent ``UPDATE_GATE``
+frame, the sampling moved within ``resets``, seeds 5 to 7 and 10 to 13) are
+caught at both periods at least as often as by the released testbench. Every
 ``gate`` run with the final patch, seeds 1 to 20 at both periods, passes
 and skips the same four windows as the released testbench (written at
 their replay start by the run's earlier cases).
@@ -236,16 +260,16 @@ Release 1.1 with the grade's testbench
 1.1's limits and RTL at 12.698 ns with the grade's testbench, with ``--only
 design,bench,coverage,mutants``.
 
-On the final patch (commit 8a7f1ce), with 8 jobs beside the first hour of
+On the final patch (commit c6a4cca), with 8 jobs beside the first hour of
 the fresh-clone run below, it took 6 minutes:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 4 s
-   PASS  bench        18 of 18 items passed, 68 s
-   PASS  coverage     4 of 4 items passed, 69 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        18 of 18 items passed, 57 s
+   PASS  coverage     4 of 4 items passed, 65 s
            note: 2 of 417 points left out, in cal_registers: the configuration registers' clock gate ...
-   PASS  mutants      2 of 2 items passed, 349 s
+   PASS  mutants      2 of 2 items passed, 306 s
            note: survivor 26 (all): ... cal_trim_update.sv:197: 'ring_serve && !ring_write' stuck at 1 ...
            note: survivor 90 (control): ... cal_sequencer.sv:328: bit 1 of the value after 'activity_tail_q <= 4'd8;' inverted ...
            note: survivor 95 (control): ... cal_obs_fifo.sv:81: '!overflow_ack_synced' stuck at 1 ...
@@ -272,7 +296,7 @@ seed 1 by 0 to 11 core cycles, which moves the capture windows within the
 2,560-cycle traffic loop, and runs each placement at both periods with the
 grade's testbench (``scripts/window_placements.sh``, a probe copy of the
 testbench whose power-up hold grows by whole periods), here on commit
-8a7f1ce, in 2 minutes; every earlier version of the patch gave the same
+c6a4cca, in 2 minutes; every earlier version of the patch gave the same
 table. It fails on a testbench without the power-up hold line and on a run
 that prints no error figures (tried with the released testbench and with an
 empty case folder). The limits are the released testbench's: the current
