@@ -203,7 +203,10 @@ named by their plusargs (``test=workload`` and so on).
        or 1,283 to 1,309 cycles after it. A boundary block's reads and write
        now go in one ring run, timed back from the replay start to land 8 or
        90 cycles ahead of the latest write that the replay takes, and the
-       stall reads' lead is counted to the half cycle.
+       stall reads' lead is counted to the half cycle. One band stays open at
+       11.428 ns: ``UPDATE_GATE`` sampled 316 to 336 cycles after the
+       replay start passes, where only the first two boundary writes, one
+       ring frame after the update, can land.
      - The twelve runs at 11.428 and 12.698 ns; release 1.1 with the
        patched testbench (bench, coverage, mutants); the grade's sign-off
        runs; faults forced at the testbench (``trim_valid`` held low, a

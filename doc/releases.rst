@@ -345,6 +345,11 @@ Open
   on average there, through the current trims of the edge segments that it
   holds. Over 480 updates both releases end at 2.08 LSB. The limits are
   unchanged.
+- One narrow band in which the grade's testbench is weaker than the
+  released one at 87.5 MHz: a model that samples ``UPDATE_GATE`` 316 to 336
+  cycles after the replay start passes the boundary blocks of ``gate``,
+  since their first two writes follow the update by one ring frame, which
+  takes 214 core cycles there against 193 (design review, R-8).
 - The released core-reset case of the ``resets`` run lands after the update
   that its comment says it cuts, at both periods. A core reset inside an
   update is made by the run's last case.

@@ -73,7 +73,7 @@ found six checks weaker than the released testbench's. The fifth found one
 more by arithmetic on the ring timing, because its copy of the test data
 lacked the traffic files and no run could start, and the same fault forced
 on both testbenches confirmed it. The sixth found one more. Each was
-mended:
+mended, and the seventh review's case, below, stays open:
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,23 @@ caught at both periods at least as often as by the released testbench. Every
 ``gate`` run with the final patch, seeds 1 to 20 at both periods, passes
 and skips the same four windows as the released testbench (written at
 their replay start by the run's earlier cases).
+
+The seventh review, of the final patch, found every changed place not
+weaker at 12.698 ns and one band weaker at 11.428 ns, which stays open
+because the fresh-clone run below had started on this patch. A model that
+samples ``UPDATE_GATE`` 316 to 336 cycles after the replay start, within the
+boundary blocks, is caught by the released testbench at 12.698 ns (4 of 4
+seeds from 320 to 332) and by the patched one at 12.698 ns, but missed at
+11.428 ns (0 of 4 from 316 to 332, 2 of 4 at 336). Only the first two
+boundary writes land in that band. They go as released, one ring frame
+after the update is checked, and that frame takes 193 core cycles at
+12.698 ns but 214 at 11.428 ns, so they are accepted 324 to 325 cycles
+after the running replay's start at 12.698 ns and 345 to 346 at 11.428 ns.
+Accepting them 324 cycles after the replay start at 11.428 ns means
+starting the frame before the update that the block waits for has ended.
+The same review found the ``stalls`` lead, the power-up and the ``resets``
+change not weaker (``resets`` stricter), no window skipped, and every
+corrupted reply caught.
 
 Evidence
 --------

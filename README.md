@@ -93,6 +93,13 @@ For the grade:
   the update gate slows the delay convergence by about 0.14 LSB there. The
   limits are unchanged. `latency` seed 2 passes its current check by
   0.005 LSB.
+- The testbench patch was reviewed seven times, and each of the eight
+  weaker checks that the first six reviews found was restored. The last
+  review found one band still weaker at 87.5 MHz, open: in the `gate` run a
+  model that samples `UPDATE_GATE` 316 to 336 cycles after the replay start
+  passes, which the released testbench catches at 78.75 MHz, because the
+  first two boundary writes follow the update by one ring frame, which is
+  longer in core cycles at 87.5 MHz.
 - The released core-reset case of the `resets` run lands after the update
   that its comment says it cuts, at both periods, as it did at 78.75 MHz.
 - The skew across the three trees in shift is 0.562 ns against 0.6 ns, and
