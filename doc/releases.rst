@@ -266,14 +266,15 @@ Open
 Release 1.2
 -----------
 
-Release 1.2 is commit edc9b61, the 2.8 GS/s speed grade. It is release
+Release 1.2 is commit 58d6a46, the 2.8 GS/s speed grade. It is release
 1.1's function, the RTL with the update gate's patch, synthesized and laid
 out anew with clk_core and clk_obs at 87.5 MHz (11.428 ns). The period
 enters once, in the grade's sign-off configuration, and releases 1.0 and 1.1
 still build to their DEFs (md5 aeaa93e3 and e418c8fe) with the same resolved
 constraints and the released testbench. The grade's testbench is release
-1.1's with a patch of its own, ``grade/testbench_timing.patch``, which times
-the stimulus by clock edges and design events. Its records are `The 2.8 GS/s
+1.1's with a patch of its own, ``grade/testbench_timing.patch`` (final in
+commit c6a4cca; the commits up to 58d6a46 change only documents), which
+times the stimulus by clock edges and design events. Its records are `The 2.8 GS/s
 grade <../runs/12_grade_2g8.rst>`__ for the layout and `The grade's
 testbench and its sign-off <../runs/13_grade_testbench.rst>`__.
 
@@ -286,17 +287,24 @@ Sign-off runs
    * - Run
      - Result
      - Record
-   * - ``make signoff SIGNOFF_FLAGS=--record`` on edc9b61, fresh clone,
-       empty build folder (165 minutes)
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on 58d6a46 (final
+       testbench patch), fresh clone, empty build folder (90 minutes)
      - SIGNOFF PASS for release 1.0 (29 checks, DEF md5 aeaa93e3), for the
        ECO (30 checks, e418c8fe) and for the grade (29 checks, 2b409ca0),
        every own check passing on the three routed designs
      - `The grade's testbench and its sign-off <../runs/13_grade_testbench.rst>`__
    * - ``make release-run-2g8`` (``signoff run
        signoff/scheldt_cal_2g8.toml --release``) on that run's grade
-       layout, with its own output folder (43 minutes)
+       layout, with its own output folder (25 minutes)
      - SIGNOFF PASS, 30 checks passed, ``lock`` and ``record`` (17 of 17)
        among them, nothing open
+     - `The grade's testbench and its sign-off <../runs/13_grade_testbench.rst>`__
+   * - Earlier: ``make signoff SIGNOFF_FLAGS=--record`` on edc9b61 (first
+       version of the patch), fresh clone (165 minutes), and its
+       ``--release`` run (43 minutes)
+     - SIGNOFF PASS for the three designs with the same figures and DEF
+       md5s, and 30 checks in the ``--release`` run; the patch changed
+       after the reviews, so these runs no longer judge it
      - `The grade's testbench and its sign-off <../runs/13_grade_testbench.rst>`__
 
 Closed

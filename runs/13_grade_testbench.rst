@@ -48,8 +48,12 @@ released testbench, without the RTL.
      - After each update two trim-state reads (four frames), then the
        ``UPDATE_GATE`` write in a ring run of its own
      - The same frames in the same order, sent back to back in one ring
-       run. The write then lands inside its target's capture window at both
-       periods.
+       run, timed back from the replay start that takes the write. The
+       write lands in its target's capture window 90 cycles (blocks 2 and
+       3, 6 and 7, and so on) or 8 cycles (blocks 4 and 5, 8 and 9, and so
+       on) ahead of the last moment that the replay still takes, at both
+       periods. Blocks 0 and 1, with no earlier target to read, write as
+       released, one ring frame after the update.
    * - ``gate``, last write of 0
      - After the last block's reads, in a ring run of its own
      - Back to back after the last block's reads, in the same run
@@ -424,11 +428,19 @@ of 18, gatesim 24 of 24, coverage 100% of lines and branches, mutants 29 of
 30 and 17 of 20, power 126.37 mW and IR drop 0.042% (0.748 mV). The grade's
 15 rows then left ``signoff/pending``.
 
-``make signoff SIGNOFF_FLAGS=--record`` on commit edc9b61, in a fresh clone
-with an empty build folder, took 165 minutes (9,892 s) and exited 0. The
-ECO's and the grade's layouts were built while release 1.0 was judged, and
-the three sign-off runs followed one another. Every layout came out byte for
-byte as before:
+``make signoff SIGNOFF_FLAGS=--record`` on commit edc9b61, with the first
+version of the patch, in a fresh clone with an empty build folder, took 165
+minutes (9,892 s) and passed the three designs (release 1.0 29 checks, the
+ECO 30, the grade 29). The patch was then changed five times after the
+reviews above, so that run no longer judges the released testbench.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 58d6a46, which carries the
+final patch of c6a4cca (the commits between change only documents), in a
+fresh clone with an empty build folder on a newly set up machine, took 90
+minutes (5,392 s) and exited 0. The ECO's and the grade's layouts were built
+while release 1.0 was judged, and the three sign-off runs followed one
+another. Every layout came out byte for byte as before, since no layout
+input changed:
 
 .. list-table::
    :header-rows: 1
@@ -455,23 +467,23 @@ byte as before:
    SIGNOFF PASS scheldt_cal: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS scheldt_cal-eco: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS scheldt_cal_2g8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   make signoff exit 0 after 9892 s
+   make signoff exit 0
 
-The ``record`` check is not applicable in a run that writes the record.
-``runs/signoff.csv`` now holds the grade's bench figures and power, which
-its earlier rows lacked. The grade's run, in 39 minutes:
+The ``record`` check is not applicable in a run that writes the record. The
+record it wrote, ``runs/signoff.csv``, is byte for byte the one that the
+edc9b61 run wrote. The grade's run (excerpt, times from its start):
 
 .. code-block:: text
 
-   PASS  bench        18 of 18 items passed, 178 s
-   PASS  coverage     4 of 4 items passed, 291 s
-   PASS  slack        42 of 42 items passed, 476 s
-   PASS  gatesim      24 of 24 items passed, 633 s
-   PASS  power        5 of 5 items passed, 724 s
-   PASS  ir           2 of 2 items passed, 866 s
-   PASS  mutants      2 of 2 items passed, 981 s
-   PASS  lvs          11 of 11 items passed, 1388 s
-   PASS  drc          3 of 3 items passed, 2314 s
+   PASS  bench        18 of 18 items passed, 59 s
+   PASS  coverage     4 of 4 items passed, 163 s
+   PASS  slack        42 of 42 items passed, 263 s
+   PASS  power        5 of 5 items passed, 373 s
+   PASS  gatesim      24 of 24 items passed, 451 s
+   PASS  ir           2 of 2 items passed, 515 s
+   PASS  mutants      2 of 2 items passed, 663 s
+   PASS  lvs          11 of 11 items passed, 892 s
+   PASS  drc          3 of 3 items passed, 1566 s
    PASS  goals        3 of 3 items passed, 0 s
    figures: bench_block_cycles=1536 bench_trim_update_cycles=133 die_area_um2=5.4484e+06
             power_mw=126.37 period_ns=11.428 setup_slack_ns=0.8783 hold_slack_ns=0.13146
@@ -479,7 +491,7 @@ its earlier rows lacked. The grade's run, in 39 minutes:
 .. list-table::
    :header-rows: 1
 
-   * - Grade, sign-off run
+   * - Grade, sign-off run of 58d6a46
      - ss, 100 C, 1.60 V
      - tt, 25 C, 1.80 V
      - ff, -40 C, 1.95 V
@@ -495,19 +507,25 @@ its earlier rows lacked. The grade's run, in 39 minutes:
      - +0.523 ns
      - +0.247 ns
      - +0.131 ns
+   * - Removal, ``func``
+     - +0.510 ns
+     - +0.258 ns
+     - +0.161 ns
 
 The worst setup path at ss is the lane term stage of run 12
 (``g_lane[12].u_lane.setup_q[2]`` to ``current_term_q[19]``), and the worst
-hold path at every corner is ``u_sequencer.lane_setup_q[143]`` to
-``g_lane[13].u_lane.setup_q[0]``.
+hold path at every corner and in both modes is
+``u_sequencer.lane_setup_q[143]`` to ``g_lane[13].u_lane.setup_q[0]``. The
+command's hold figure for ``func`` at ss (+0.510 ns) is the removal check of
+``u_obs_fifo.write_pointer_q[0]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off run
+     - Sign-off run of 58d6a46
      - Own estimate (run 12)
-   * - Power of the sustained workload, tt
+   * - Power of the sustained workload at 87.5 MHz, tt
      - 126.37 mW (SRAMs 56.93 mW, clock 21.84 mW)
      - 128.79 mW (SRAMs 32.87 mW)
    * - Static IR drop, VGND / VPWR
@@ -519,74 +537,81 @@ The own estimate lies 1.9% above the sign-off figure, and gives the SRAMs
 target and its record in run 12 stay.
 
 Coverage is 868 of 868 lines and 309 of 309 branches, with the same
-exclusion as release 1.1. Mutants kill 29 of 30 (96.7%) and 18 of 20 (90%):
-against release 1.1's run, the command proved control mutant 99 (a lane's
-``drain_shift`` stuck at 1) equivalent here, in 15 s of its property check,
-where its check had stopped at the time limit in release 1.1's runs and it
-had counted as a survivor. The command drew mutant 110 (``alignment_error``
-stuck at 0) in its place, which ``gaps`` catches. Mutants 24 and 108 were
-caught by other runs than in release 1.1, since the runs go in parallel.
-The grade's own checks gave run 12's figures: hold at tt +0.260, +0.270 and
-+0.270 ns, hold buffers 442 (0.42%), clk_core insertion 3.054 to 3.466 ns at
-registers and 3.275 to 3.444 ns at macro pins, skew 0.412 ns in clk_core
-and 0.562 ns across the three trees in shift, utilization 47.86% routed.
+exclusion as release 1.1. Mutants kill 29 of 30 (96.7%) and 18 of 20 (90%),
+as in the edc9b61 run: the survivors are 26 (all), 90 and 95 (control), and
+the command proved control mutant 99 (a lane's ``drain_shift`` stuck at 1)
+and mutant 3 of the whole draw equivalent. Against release 1.1's run, where
+the property check of mutant 99 stopped at its time limit and it counted as
+a survivor, the control count is one higher, and the command drew mutant 110
+(``alignment_error`` stuck at 0) in 99's place, which ``gaps`` catches. As
+the release 1.1 run with this patch shows (17 of 20, all 51 as released),
+that difference comes from the command's proof and not from the testbench.
+
+The grade's own checks in the same run gave run 12's figures: hold at tt
++0.260 ns (``func``), +0.270 ns (``shift`` and capture), all 51 hold class,
+mode and corner cells met, hold buffers 442 (2,165 um2, 0.42%), clk_core
+insertion 3.054 to 3.466 ns at registers and 3.275 to 3.444 ns at macro
+pins, skew 0.412 ns in clk_core, 0.039 ns in clk_obs, 0.014 ns in clk_ring
+and 0.562 ns across the three trees in shift, Gray pointer spread 1.17 ns at
+ss, utilization 47.86% routed.
 
 The ``--release`` run
 ---------------------
 
 ``make release-run-2g8`` (``signoff run signoff/scheldt_cal_2g8.toml
 --release`` with its own output folder, ``build/signoff/scheldt_cal_2g8-release``)
-ran in the same fresh clone right after ``make signoff``, on the grade's
-layout and the record that run had just written. It took 43 minutes
-(2,592 s) and exited 0:
+ran in the same fresh clone of 58d6a46 right after ``make signoff``, on the
+grade's layout and the record that run had just written. It took 25 minutes
+(1,481 s) and exited 0 (excerpt):
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  bench        18 of 18 items passed, 133 s
-   PASS  slack        42 of 42 items passed, 369 s
-   PASS  coverage     4 of 4 items passed, 376 s
-   PASS  power        5 of 5 items passed, 658 s
-   PASS  gatesim      24 of 24 items passed, 664 s
-   PASS  ir           2 of 2 items passed, 782 s
-   PASS  mutants      2 of 2 items passed, 955 s
-   PASS  lvs          11 of 11 items passed, 1471 s
-   PASS  drc          3 of 3 items passed, 2573 s
+   PASS  bench        18 of 18 items passed, 70 s
+   PASS  coverage     4 of 4 items passed, 177 s
+   PASS  slack        42 of 42 items passed, 213 s
+   PASS  power        5 of 5 items passed, 381 s
+   PASS  gatesim      24 of 24 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 465 s
+   PASS  mutants      2 of 2 items passed, 596 s
+   PASS  lvs          11 of 11 items passed, 799 s
+   PASS  drc          3 of 3 items passed, 1471 s
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS scheldt_cal_2g8: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its figures equal those of the ``make signoff`` run. With both runs passing,
-release 1.2 is commit edc9b61, signed off; the commits after it change only
-documents and the record.
+Its figures equal those of the ``make signoff`` run. The ``--release`` run
+of edc9b61, on the first version of the patch, had also passed (30 checks,
+43 minutes). With both runs of 58d6a46 passing, release 1.2 is commit
+58d6a46, signed off; the commits after it change only documents.
 
 CI
 --
 
-``.ci/run`` on a clean checkout of edc9b61 with an empty HOME passed its 12
-steps in 1,368 s, beside the release 1.0 sign-off run of the fresh clone
-below. The new step, ``design`` and ``bench`` of the grade on its patched
-copy, took 55 s. The other steps took 1,313 s here; in the last landing,
-alone, they took 950 s, so an idle run should take about 17 minutes.
+``.ci/run`` on a clean checkout of 58d6a46 with an empty HOME passed its 12
+steps in 1,039 s (17 minutes), beside the release 1.0 synthesis and layout
+of the fresh clone above. The grade's step, ``design`` and ``bench`` of the
+grade on its patched copy, took 50 s. The earlier run on edc9b61 took
+1,368 s beside a sign-off run.
 
 .. code-block:: text
 
-   --- function passed in 348 s
-   --- early passed in 174 s
-   --- eco_function passed in 382 s
-   --- grade_function passed in 55 s
-   --- grade_early passed in 139 s
-   ci: none failed, 1367 s in all
+   --- function passed in 239 s
+   --- early passed in 104 s
+   --- eco_function passed in 371 s
+   --- grade_function passed in 50 s
+   --- grade_early passed in 113 s
+   ci: none failed, 1039 s in all
    12 passed, 0 failed
 
 Not run or open
 ---------------
 
-- The two cases of the fourth review, in which the grade's testbench is
-  weaker than the released one at 11.428 ns, stand open (``stalls`` read in
-  the last cycle before an update starts, ``gate`` capture-start sampling
-  outside lanes 0 and 1). A further change of the patch needs a new
-  fresh-clone run, which this session could not hold.
+- One band in which the grade's testbench is weaker than the released one
+  at 11.428 ns stays open (seventh review, above): a model that samples
+  ``UPDATE_GATE`` 316 to 336 cycles after the replay start passes the
+  boundary blocks of ``gate``. The cases of the fourth to sixth reviews are
+  mended in the final patch and were run again as faults.
 - The released core-reset case of ``resets`` lands after the update that its
   comment says it cuts, as it did at 78.75 MHz. The last case of the run
   makes a core reset inside an update.

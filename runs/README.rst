@@ -339,6 +339,63 @@ compares against.
      - 0
      - clean
      - 509,633
+   * - 13_grade_testbench, bench, final patch
+     - grade, testbench patch of c6a4cca
+     - ``design``, ``bench`` of the grade at 11.428 ns: 18 of 18 pass (47 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, release 1.1 with the final patch
+     - release 1.1's RTL at 12.698 ns, c6a4cca
+     - ``design``, ``bench``, ``coverage``, ``mutants``: 100% of lines and
+       branches, mutants 29 of 30 and 17 of 20, all 51 as in release 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, window placements, final patch
+     - grade's testbench, c6a4cca
+     - ``workload`` seed 1 at 12 placements, both periods: the same table,
+       4 fail the convergence checks at both
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, CI, final patch
+     - clean checkout of 58d6a46, empty HOME
+     - .ci/run, 12 steps passed in 1,039 s beside a sign-off run (grade
+       bench step 50 s)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 13_grade_testbench, make signoff, final patch
+     - 58d6a46, fresh clone, empty build folder
+     - make signoff, three whole sign-off runs: PASS, PASS, PASS (90 minutes)
+     - +1.351 / +0.889 / +0.878
+     - 0
+     - +0.139 / +0.110 / +0.131
+     - 0
+     - clean
+     - 465,962 / 508,309 / 509,633
+   * - 13_grade_testbench, --release, final patch
+     - grade layout of that run
+     - signoff run --release, SIGNOFF PASS, 30 checks, record 17 of 17 (25 minutes)
+     - +0.878
+     - 0
+     - +0.131
+     - 0
+     - clean
+     - 509,633
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

@@ -18,7 +18,7 @@ stimulus timed by clock edges and design events. All three are signed off.
 Release 1.0's figures are those of the closure run (commit 3883ec1), which
 its release runs repeated. Release 1.1's figures, and release 1.0's clock
 slew, are from the fresh-clone `make signoff` of 486ad81. The grade's figures
-are from the fresh-clone `make signoff` of edc9b61 and the own checks of the
+are from the fresh-clone `make signoff` of 58d6a46 and the own checks of the
 same layout ([runs/13_grade_testbench.rst](runs/13_grade_testbench.rst), with
 the layout's design in [runs/12_grade_2g8.rst](runs/12_grade_2g8.rst)).
 Timing is at the slow corner (ss, 100 C, 1.60 V) unless noted. The SRAMs
@@ -66,12 +66,13 @@ It is signed off by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 ECO layout (SIGNOFF PASS, 31 checks), recorded in
 [runs/11_release_1_1.rst](runs/11_release_1_1.rst).
 
-Release 1.2 is commit edc9b61, the 2.8 GS/s grade: release 1.1's RTL with the
+Release 1.2 is commit 58d6a46, the 2.8 GS/s grade: release 1.1's RTL with the
 update gate's patch, synthesized and laid out anew with clk_core and clk_obs
 at 87.5 MHz (11.428 ns, routed DEF md5 2b409ca0, unchanged since run 12). Its
 testbench is release 1.1's with a patch of the grade's own
 (`grade/testbench_timing.patch`) that times the stimulus by clock edges and
-design events and changes no check. Its sign-off configuration is
+design events and changes no check (its final version is commit c6a4cca;
+the commits up to 58d6a46 change only documents). Its sign-off configuration is
 `signoff/scheldt_cal_2g8.toml` and it builds in `build/2g8/`. It is signed off
 by `make signoff SIGNOFF_FLAGS=--record` from a fresh clone (SIGNOFF PASS for
 release 1.0, 29 checks, for the ECO, 30 checks, and for the grade, 29 checks)
