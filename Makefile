@@ -292,3 +292,4 @@ include project.mk
 include eco.mk
 include flow/eco_stage.mk
 include grade.mk
+include clock_eco.mk

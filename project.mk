@@ -12,14 +12,17 @@ cases:
 	python3 model/gen_cases.py
 
 # everything from the checkout to GDS, the own checks, then the whole sign-off
-# run, for release 1.0, the update gate's ECO on its layout, and the 2.8 GS/s
-# grade. The two later layouts build while release 1.0 is judged, and the
-# sign-off runs follow one another. A failed layout leaves out what would judge
-# it, rather than build it again.
+# run, for release 1.0 and the two release 1.3 layouts. Releases 1.1 and 1.2
+# are built as the starts of release 1.3's clock ECOs; their layouts and
+# configurations are unchanged since their own sign-off, so they are not judged
+# again. The later layouts build while release 1.0 is judged, and the sign-off
+# runs follow one another. A failed layout leaves out what would judge it,
+# rather than build it again.
+R13_TARGETS = check-routed check-routed-bad-input sim-checks handoff equiv-final
 signoff: route
 	@status=0; \
-	{ $(MAKE) --no-print-directory eco-route > build/eco_route.log 2>&1; echo $$? > build/eco_route.status; \
-	  $(MAKE) --no-print-directory grade-route > build/grade_route.log 2>&1; echo $$? > build/grade_route.status; } & \
+	{ $(MAKE) --no-print-directory r13-eco-route > build/r13_eco_route.log 2>&1; echo $$? > build/r13_eco_route.status; \
+	  $(MAKE) --no-print-directory r13-2g8-route > build/r13_2g8_route.log 2>&1; echo $$? > build/r13_2g8_route.status; } & \
 	builds=$$!; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory check-routed-bad-input || status=1; \
@@ -27,27 +30,17 @@ signoff: route
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$builds; \
-	cat build/eco_route.log build/grade_route.log; \
-	if [ "$$(cat build/eco_route.status)" = 0 ]; then \
-	    $(MAKE) --no-print-directory eco-check-routed || status=1; \
-	    $(MAKE) --no-print-directory eco-check-routed-bad-input || status=1; \
-	    $(MAKE) --no-print-directory eco-sim-checks || status=1; \
-	    $(MAKE) --no-print-directory eco-handoff || status=1; \
-	    $(MAKE) --no-print-directory eco-equiv-final || status=1; \
-	    $(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	else \
-	    echo "the ECO layout failed: its checks, hand-off, equivalence and sign-off run were left out" >&2; status=1; \
-	fi; \
-	if [ "$$(cat build/grade_route.status)" = 0 ]; then \
-	    $(MAKE) --no-print-directory grade-check-routed || status=1; \
-	    $(MAKE) --no-print-directory grade-check-routed-bad-input || status=1; \
-	    $(MAKE) --no-print-directory grade-sim-checks || status=1; \
-	    $(MAKE) --no-print-directory grade-handoff || status=1; \
-	    $(MAKE) --no-print-directory grade-equiv-final || status=1; \
-	    $(MAKE) --no-print-directory signoff-run-2g8 || status=1; \
-	else \
-	    echo "the grade's layout failed: its checks, hand-off, equivalence and sign-off run were left out" >&2; status=1; \
-	fi; \
+	cat build/r13_eco_route.log build/r13_2g8_route.log; \
+	for layout in eco 2g8; do \
+	    if [ "$$(cat build/r13_$${layout}_route.status)" = 0 ]; then \
+	        for target in $(R13_TARGETS); do \
+	            $(MAKE) --no-print-directory r13-$$layout-$$target || status=1; done; \
+	        $(MAKE) --no-print-directory signoff-run-r13-$$layout || status=1; \
+	    else \
+	        echo "release 1.3's $$layout layout failed: its checks, hand-off, equivalence and sign-off run were left out" >&2; \
+	        status=1; \
+	    fi; \
+	done; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run

@@ -3,7 +3,7 @@
 # early sign-off, the floorplan check, the update gate's bench and the
 # equivalence of its synthesized netlist, and for the 2.8 GS/s grade its
 # testbench on its own copy, flow to global placement, floorplan check,
-# equivalence and early sign-off
+# equivalence and early sign-off, and the release 1.3 configurations read
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -66,6 +66,8 @@ step grade_function grade_function_group
 step grade_flow make grade-flow-ci
 step grade_equivalence make grade-equiv-placed
 step grade_early grade_early
+step r13_config signoff validate signoff/scheldt_cal_r13.toml
+step r13_grade_config signoff validate signoff/scheldt_cal_2g8_r13.toml
 
 for name in function early eco_function grade_function grade_early; do
     if [ -f "build/ci/$name.log" ] && ! verdict "build/ci/$name.log"; then
