@@ -7,6 +7,8 @@ the budgets. A second reading of the plan and the requirements added cases
 R-1 to R-5. The testbench patch of the 2.8 GS/s grade (R-8) was reviewed
 from the specification, the released testbench and the patch alone, seven
 times, each review showing its cases by faults forced at the testbench.
+Release 1.3's clock change (R-9 to R-14) was reviewed from the requirements
+and the plan alone, on a first version that also rebuilt the clk_obs tree.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The testbench runs are
 named by their plusargs (``test=workload`` and so on).
@@ -215,3 +217,57 @@ named by their plusargs (``test=workload`` and so on).
        1,250 to 1,320 late, a wrong ``stalls`` reply in each arrival case),
        each caught at both periods as often as by the released testbench or
        more
+   * - R-9
+     - Hold between the trees: with clk_obs 0.40 ns and clk_core 0.14 ns
+       earlier in ``shift``, a path from a clk_obs register to a clk_core
+       register in the same region (a Gray pointer bit into its first
+       synchronizer stage in ``capture``) loses 0.26 ns of hold at ss and
+       0.08 ns at ff, -0.23 ns at ss where the core tree lagged by 0.3 ns.
+     - Serious
+     - The clk_obs tree is no longer changed. The ECO's routing stage times
+       func, shift and capture at ss and ff on the extracted wires and
+       repairs hold below zero. The second delay stage and the ring buffer
+       keep the obs and ring registers inside the spread of clk_core in
+       ``shift``.
+     - Clock ECO run 9: hold after routing +0.100 ns (grade) and +0.120 ns
+       (release 1.1) at ff in all three modes, no hold buffer added; hold at
+       tt and by class on both layouts
+   * - R-10
+     - Skew across the three trees in ``shift``: the delay chain into the obs
+       and ring muxes was sized for the old clk_core insertion, so an
+       earlier clk_core leaves them 0.69 ns apart at ss in the grade.
+     - Serious
+     - The second delay stage takes clkdlybuf4s25_2, 0.44 ns shorter at ss,
+       and a clkbuf_4 ahead of the ring mux's scan input brings the ring
+       tree to the obs tree.
+     - Own clock script on both layouts: 0.412 and 0.413 ns at ss, 0.164
+       and 0.154 ns at ff
+   * - R-11
+     - The top level balances its front-end tree against the block's
+       clk_core insertion. Release 1.3 makes every clk_core sink 0.12 to
+       0.16 ns earlier at ss, which the old hand-off views do not show.
+     - Serious
+     - Both release 1.3 layouts have their own hand-off views and insertion
+       tables, given in the integration notes.
+     - ``make r13-eco-handoff`` and ``make r13-2g8-handoff``, each with its
+       view checks
+   * - R-12
+     - clk_obs pin load of the first version: a mux2_8 200 um north of the
+       pin gave the pin about 0.03 to 0.05 pF in place of 0.004 pF.
+     - Minor
+     - The obs tree and its mux stay as in releases 1.1 and 1.2. The first
+       version also broke the clock slew limit at the obs registers.
+     - Clock ECO runs 5 and 7
+   * - R-13
+     - Budget figures of the plan: the port and macro margins were taken
+       without the derates that the plan applies in the same sentence.
+     - Minor
+     - Corrected to 6.6 and 5.3 ns (78.75 MHz) and 5.4, 4.1 and 3.6 ns
+       (87.5 MHz).
+     - No path changes; the sign-off runs time every port
+   * - R-14
+     - The clock tree section named about twenty line buffers where the
+       root drives 25 (release 1.1) or 26 (grade), and a single root.
+     - Minor
+     - Corrected, with the two roots of release 1.3.
+     - Not a run

@@ -7,8 +7,11 @@ update gate, applied by ``eco.mk`` as a patch to a copy of the sources and
 laid out as an ECO stage on release 1.0's routed database. The 2.8 GS/s grade
 (``grade.mk``) takes a copy patched with the update gate and then with the
 grade's testbench patch (``grade/testbench_timing.patch``), and is
-synthesized and laid out anew at 87.5 MHz. The tools that run each step are
-named in ``tools/README.rst``.
+synthesized and laid out anew at 87.5 MHz. Release 1.3 (``clock_eco.mk``) is
+a clock ECO stage, ``flow/clock_eco/01_edit.tcl``, on the routed databases of
+release 1.1 and of the grade, followed by release 1.1's ECO routing and
+finishing stages. The tools that run each step are named in
+``tools/README.rst``.
 
 The layout flow has one script per stage in ``flow/``, each starting from the
 database that the stage before it saved. A stage runs again only when the
@@ -41,9 +44,10 @@ content of one of its inputs changes.
 Make targets
 ------------
 
-``make ci`` runs the landing checks, ``make signoff`` builds and judges all
-three designs from a clean checkout, and ``make handoff`` writes release
-1.0's hand-off views. The other targets build or check one part.
+``make ci`` runs the landing checks, ``make signoff`` builds every release
+from a clean checkout and judges release 1.0 and both release 1.3 layouts,
+and ``make handoff`` writes release 1.0's hand-off views. The other targets
+build or check one part.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +80,8 @@ three designs from a clean checkout, and ``make handoff`` writes release
    * - ``make signoff``
      - everything from a clean checkout to GDS, the own checks, the hand-off,
        then a whole sign-off run (``SIGNOFF_FLAGS=--record`` renews
-       ``runs/signoff.csv``), for release 1.0, then for the release 1.1 ECO,
-       then for the 2.8 GS/s grade
+       ``runs/signoff.csv``), for release 1.0 and then for the two release
+       1.3 layouts; releases 1.1 and 1.2 are built as their bases
    * - ``make eco-src``, ``make eco-synth``, ``make eco-equiv``
      - the patched copy, its synthesis, and its equivalence with the patched
        RTL
@@ -124,6 +128,21 @@ three designs from a clean checkout, and ``make handoff`` writes release
        drop, for the grade and release 1.1
    * - ``make grade-picture``
      - ``doc/layout_2g8.png`` from the grade's routed design
+   * - ``make r13-eco-route``, ``make r13-2g8-route``
+     - release 1.3's clock ECO on release 1.1's and on the grade's routed
+       database, in ``build/r13/eco/flow`` and ``build/r13/2g8/flow``
+   * - ``make r13-eco-check-routed``, ``make r13-eco-sim-checks``,
+       ``make r13-eco-handoff``, ``make r13-eco-equiv-final`` (and the same
+       with ``r13-2g8``), each ``-bad-input`` where the base has one
+     - the own checks, scan and reset simulation, hand-off views and
+       equivalence of a release 1.3 layout
+   * - ``make r13-branches``
+     - clk_core insertion by branch on both bases and both release 1.3
+       layouts, in ``build/r13/*/branches_*.txt``
+   * - ``make signoff-run-r13-eco``, ``make signoff-run-r13-2g8``
+     - the whole sign-off run of each release 1.3 layout
+   * - ``make release-run-r13-eco``, ``make release-run-r13-2g8``
+     - each one's ``--release`` run, in an output folder of its own
 
 ``build/`` should be a link to a folder with room for a few GB (the flow's
 databases and the sign-off reports).

@@ -3,20 +3,56 @@ Scheldt-CAL integration notes
 
 ``scheldt_cal`` is the background segment calibration engine of one channel of
 the transmit DAC, delivered to the top level as one hardened block in
-sky130hd. It holds eight SRAM macros, 8,263 registers in three functional
-clock domains, and runs at 78.75 MHz. Each channel has its own instance,
-placed beside that channel's DAC front end. Its function is given in
-*Scheldt-CAL specification* and its ports and registers in *Scheldt-CAL
-interface*. These notes give what the top level needs to place, connect, time,
-power and test the block.
+sky130hd. It holds eight SRAM macros and 9,004 registers in three functional
+clock domains. Each channel has its own instance, placed beside that
+channel's DAC front end. Its function is given in *Scheldt-CAL
+specification* and its ports and registers in *Scheldt-CAL interface*. These
+notes give what the top level needs to place, connect, time, power and test
+the block.
+
+Delivered layouts
+-----------------
+
+The block is delivered as two layouts of release 1.3, one at 78.75 MHz and
+one for the 2.8 GS/s grade of the DAC at 87.5 MHz. Both carry release 1.1's
+function, the update gate included. Release 1.3 is a clock ECO on a routed
+layout and changes clock cells only. It adds a second clk_core root buffer,
+gives the second clk_scan delay stage a shorter cell and puts a buffer ahead
+of the ring mux's scan input, which acts in shift mode only. Ports, pins,
+outline, macros and the clk_obs tree are those of the base layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 78.75 MHz block
+     - 2.8 GS/s grade
+   * - Base layout
+     - Release 1.1, the update gate ECO on release 1.0's layout
+     - Release 1.2, laid out anew with release 1.1's function
+   * - Outline
+     - 2,871.78 x 1,863.2 um (5,350,700 um2)
+     - 2,924.22 x 1,863.2 um (5,448,407 um2)
+   * - Registers
+     - 9,004 scan flip-flops
+     - 9,004 scan flip-flops
+   * - Hand-off views
+     - ``build/r13/eco/handoff/``
+     - ``build/r13/2g8/handoff/``
+
+Release 1.1's ECO kept release 1.0's outline, pins, macros and power grid, so
+the 78.75 MHz block has release 1.0's outline, pins and power grid. The grade
+is 52.44 um wider. Where the grade differs from the 78.75 MHz block, each
+section below says so. What each release changed, and its sign-off runs, are
+given in *Scheldt-CAL releases*, sections Release 1.0 to Release 1.3.
 
 Outline and placement
 ---------------------
 
-The block is 2,871.78 x 1,863.2 um, with its origin at the lower left corner.
-It is placed in orientation N, with its west edge facing the front end, since
-the 197 front-end pins sit on that edge. Its 249 signal pins sit on three
-edges, and the east edge has none.
+The block's origin is at its lower left corner. It is placed in orientation
+N, with its west edge facing the front end, since the 197 front-end pins sit
+on that edge. Its 249 signal pins sit on three edges, and the east edge has
+none.
 
 Signals inside the block are routed on met1 to met4. The abstract obstructs
 met1 to met4 (and li1 and the wells) over the whole block, so the top level
@@ -103,9 +139,30 @@ first and last pin of each group.
      - 1,348.03 to 1,405.07
      - about 8.1
 
-The south and north pins stand over the 235 um channel between the two macro
-groups (x = 1,190.0 to 1,425.1 um), where the block keeps its obs and ring
-registers.
+The south and north pins stand over the channel between the two macro
+groups, where the block keeps its obs and ring registers. The channel is
+235 um wide (x = 1,190.0 to 1,425.1 um) in the 78.75 MHz block and 288 um
+wide in the grade.
+
+In the grade the west-edge pins are at the same places as above. The south
+and north pins keep their order and their first position (x = 1,210.03 um)
+and are spread a little wider:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - 78.75 MHz block, x (um)
+     - Grade, x (um)
+   * - ``obs_data[0]`` to ``obs_data[23]``
+     - 1,232.57 to 1,405.07
+     - 1,238.55 to 1,457.51
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - 1,283.17 to 1,340.21
+     - 1,302.95 to 1,375.17
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - 1,348.03 to 1,405.07
+     - 1,385.29 to 1,457.51
 
 Power
 -----
@@ -113,7 +170,8 @@ Power
 The block has one supply, ``VPWR`` (1.8 V nominal) and ``VGND``, which the
 standard cells and the SRAM macros (``vccd1``, ``vssd1``) share. Its supply
 pins are the met5 straps of its grid, 1.6 um wide, running east to west from
-x = 20.24 to 2,851.54 um:
+x = 20.24 um to 20.24 um short of the east edge (x = 2,851.54 um, in the grade
+2,903.98 um). Both layouts have the same straps in y:
 
 .. list-table::
    :header-rows: 1
@@ -133,14 +191,34 @@ pitch per net and placed to match, can run across the block and overlap the
 pins. Straps that stop at the block's edge must be bridged on met5 across the
 20.24 um margin to the ends of the pins.
 
+The power of the testbench's sustained workload at the typical corner, as
+the sign-off command measures it on the release 1.3 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Total (mW)
+     - Clock network (mW)
+   * - 78.75 MHz block
+     - 117.5
+     - 20.65
+   * - Grade, at 87.5 MHz
+     - 126.4
+     - 21.86
+
+These figures are the sign-off command's, from the whole sign-off run of
+each layout (fresh-clone ``make signoff`` of 5d4b7cb). The SRAMs' share is an
+estimate, because the SRAMs have typical views only.
+
 Static IR drop is limited to 3% of the supply on each rail, from the top
 level's sources to any cell. The proposed split gives the block 1.5% from its
-met5 pins to its cells, with the testbench's sustained workload as activity
-and 3 mW for each SRAM, and gives the top level's grid the other 1.5% to the
-block's pins. On the signed-off layout the sign-off run measured 0.037% on
-``VGND`` and 0.036% on ``VPWR`` at 111.2 mW, fed at the met5 pins. That figure
-is an estimate, since the SRAM power is assumed and their views are typical
-only.
+met5 pins to its cells, with the sustained workload as activity and 3 mW for
+each SRAM, and gives the top level's grid the other 1.5% to the block's pins.
+The sign-off command measures the block's share fed at the met5 pins: 0.037%
+(0.67 mV) at 78.75 MHz and 0.042% (0.75 mV) for the grade on the worst rail,
+in the same runs as the power. These figures are estimates for the same
+reason as the power.
 
 Clocks
 ------
@@ -154,11 +232,13 @@ Clocks
      - Sinks
    * - clk_core
      - west
-     - 12.698 ns (78.75 MHz), shared with the front end
-     - 7,597 registers and the 16 clock pins of the eight SRAMs
+     - 12.698 ns (78.75 MHz), in the grade 11.428 ns (87.5 MHz), shared
+       with the front end
+     - 8,338 registers and the 16 clock pins of the eight SRAMs
    * - clk_obs
      - south
-     - 12.698 ns, forwarded by the observation ADC, asynchronous to clk_core
+     - that of clk_core, forwarded by the observation ADC, asynchronous to
+       clk_core
      - 432 registers, the FIFO write side
    * - clk_ring
      - north
@@ -170,44 +250,216 @@ Clocks
      - every register, through the mux at each clock root
 
 Each clock passes the block's clock mux beside its pin and then a built and
-routed tree. The table gives the insertion from each clock pin to its sinks,
-with an ideal edge at the pin, as the late arrival with the block's 5% derate
-and the parasitics extracted at each corner (maximum RC rules at ss, nominal
-at tt, minimum at ff). It was measured by ``make handoff`` on the signed-off
-layout.
+routed tree. The clk_core mux drives two root buffers, each of which drives
+every other line buffer of the tree.
 
-.. list-table::
+The tables below give the insertion from each clock pin to its sinks, in ns,
+as written to ``clock_insertion.txt`` in each release 1.3 hand-off folder by
+``make r13-eco-handoff`` (78.75 MHz block) and ``make r13-2g8-handoff``
+(grade). The insertion is measured from an ideal edge at the pin on the
+hand-off netlist and parasitics, as the late arrival with the block's 5%
+derate and the parasitics extracted at each corner (maximum RC rules at ss,
+nominal at tt, minimum at ff).
+
+.. list-table:: 78.75 MHz block, from ``build/r13/eco/handoff/clock_insertion.txt``
    :header-rows: 1
 
-   * - Clock, sinks
-     - ss_100C_1v60 min / mean / max (ns)
-     - tt_025C_1v80 min / mean / max (ns)
-     - ff_n40C_1v95 min / mean / max (ns)
-   * - clk_core, registers
-     - 2.814 / 2.960 / 3.093
-     - 1.535 / 1.623 / 1.674
-     - 1.016 / 1.084 / 1.119
-   * - clk_core, SRAM clock pins
-     - 2.860 / 2.930 / 3.030
-     - 1.567 / 1.609 / 1.662
-     - 1.045 / 1.074 / 1.113
-   * - clk_obs, registers
-     - 1.419 / 1.448 / 1.464
-     - 0.764 / 0.781 / 0.790
-     - 0.513 / 0.524 / 0.530
-   * - clk_ring, registers
-     - 1.112 / 1.120 / 1.128
-     - 0.604 / 0.610 / 0.615
-     - 0.409 / 0.414 / 0.417
+   * - corner
+     - clock
+     - sinks
+     - count
+     - min
+     - mean
+     - max
+   * - ss_100C_1v60
+     - clk_core
+     - registers
+     - 8338
+     - 2.687
+     - 2.879
+     - 3.100
+   * - ss_100C_1v60
+     - clk_core
+     - macros
+     - 16
+     - 2.743
+     - 2.808
+     - 2.901
+   * - ss_100C_1v60
+     - clk_obs
+     - registers
+     - 432
+     - 1.424
+     - 1.452
+     - 1.467
+   * - ss_100C_1v60
+     - clk_ring
+     - registers
+     - 234
+     - 1.111
+     - 1.120
+     - 1.129
+   * - tt_025C_1v80
+     - clk_core
+     - registers
+     - 8338
+     - 1.456
+     - 1.570
+     - 1.662
+   * - tt_025C_1v80
+     - clk_core
+     - macros
+     - 16
+     - 1.497
+     - 1.536
+     - 1.590
+   * - tt_025C_1v80
+     - clk_obs
+     - registers
+     - 432
+     - 0.767
+     - 0.783
+     - 0.791
+   * - tt_025C_1v80
+     - clk_ring
+     - registers
+     - 234
+     - 0.604
+     - 0.610
+     - 0.616
+   * - ff_n40C_1v95
+     - clk_core
+     - registers
+     - 8338
+     - 0.953
+     - 1.046
+     - 1.107
+   * - ff_n40C_1v95
+     - clk_core
+     - macros
+     - 16
+     - 0.997
+     - 1.024
+     - 1.063
+   * - ff_n40C_1v95
+     - clk_obs
+     - registers
+     - 432
+     - 0.514
+     - 0.525
+     - 0.531
+   * - ff_n40C_1v95
+     - clk_ring
+     - registers
+     - 234
+     - 0.409
+     - 0.414
+     - 0.418
+
+.. list-table:: 2.8 GS/s grade, from ``build/r13/2g8/handoff/clock_insertion.txt``
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - count
+     - min
+     - mean
+     - max
+   * - ss_100C_1v60
+     - clk_core
+     - registers
+     - 8338
+     - 2.678
+     - 2.935
+     - 3.090
+   * - ss_100C_1v60
+     - clk_core
+     - macros
+     - 16
+     - 2.898
+     - 2.978
+     - 3.067
+   * - ss_100C_1v60
+     - clk_obs
+     - registers
+     - 432
+     - 1.388
+     - 1.411
+     - 1.427
+   * - ss_100C_1v60
+     - clk_ring
+     - registers
+     - 234
+     - 1.115
+     - 1.121
+     - 1.129
+   * - tt_025C_1v80
+     - clk_core
+     - registers
+     - 8338
+     - 1.456
+     - 1.601
+     - 1.683
+   * - tt_025C_1v80
+     - clk_core
+     - macros
+     - 16
+     - 1.580
+     - 1.628
+     - 1.678
+   * - tt_025C_1v80
+     - clk_obs
+     - registers
+     - 432
+     - 0.748
+     - 0.761
+     - 0.768
+   * - tt_025C_1v80
+     - clk_ring
+     - registers
+     - 234
+     - 0.605
+     - 0.610
+     - 0.615
+   * - ff_n40C_1v95
+     - clk_core
+     - registers
+     - 8338
+     - 0.963
+     - 1.068
+     - 1.127
+   * - ff_n40C_1v95
+     - clk_core
+     - macros
+     - 16
+     - 1.046
+     - 1.084
+     - 1.121
+   * - ff_n40C_1v95
+     - clk_obs
+     - registers
+     - 432
+     - 0.502
+     - 0.512
+     - 0.517
+   * - ff_n40C_1v95
+     - clk_ring
+     - registers
+     - 234
+     - 0.410
+     - 0.414
+     - 0.417
 
 The insertion grows with the transition at the pin. Driven by the
 ``sky130_fd_sc_hd__buf_2`` that the block's constraints assume at every
 input, the sinks are clocked later by the figures below, the driver's own
 delay included. They are the difference between the block's own clock check
-(``make check-routed``, with the buf_2) and the table above, at ss and ff; tt
-was not measured. The Liberty views carry the tree's delay as a function of
-the pin's transition, so a top-level timer finds the right figure for its own
-driver.
+(``make check-routed``, with the buf_2) and the insertion tables, at ss and
+ff. They hold for both layouts, except that the grade's clk_ring figures are
+a little smaller. tt was not measured. The Liberty views carry the tree's
+delay as a function of the pin's transition, so a top-level timer finds the
+right figure for its own driver.
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +479,24 @@ driver.
 
 The top level should drive clk_core with a clock buffer of its own tree and
 balance the front end's registers against the block's mean clk_core register
-insertion at the corner in question, counted from the clk_core pin. The
-block's 3.5 ns limit on that insertion was judged with the buf_2 in place, at
-3.34 ns (ss, latest sink). The ADC's forwarded clk_obs must be routed to its
-pin alongside ``obs_data`` and ``obs_valid``, because the obs budgets count
-from clk_obs at the block's pin. The three functional clocks cross inside the
-block only through its own synchronizers, so their phases are free.
+insertion at the corner in question, counted from the clk_core pin. That
+balance must use the release 1.3 tables above, not the insertion of release
+1.0 or 1.2, because the clock ECO made every clk_core sink 0.12 to 0.16 ns
+earlier at ss than in its base layout. Release 1.1's ECO had also changed
+release 1.0's tree. The block's 3.5 ns limit on that insertion was judged with the
+buf_2 in place, at 3.349 ns in the 78.75 MHz block and 3.338 ns in the grade
+(ss, latest sink).
+
+clk_obs insertion stays as in the base layouts, about 1.41 ns (grade) to
+1.45 ns (78.75 MHz) from the pin at ss. Hold at the observation inputs is met
+inside the block without hold buffers. Between the 1.0 ns minimum input
+delay and the FIFO registers' clock lie the port buffer, about 0.57 ns at ss,
+and the FIFO registers' hold time of -0.83 ns at ss, so the clock may arrive
+up to about 2.3 ns after the pin edge (*Scheldt-CAL specification*, section
+Clock tree). The ADC's forwarded clk_obs must be routed to its pin alongside
+``obs_data`` and ``obs_valid``, because the obs budgets count from clk_obs at
+the block's pin. The three functional clocks cross inside the block only
+through its own synchronizers, so their phases are free.
 
 Port budgets
 ------------
@@ -241,13 +505,8 @@ A budget counted from the mean arrival is counted from the mean clock arrival
 at the block's registers of that clock, and its reference register is written
 in the resolved constraints. The obs port is timed from clk_obs at its pin.
 Every input is assumed driven by a ``sky130_fd_sc_hd__buf_2`` and every pin
-loaded by 20 fF.
-
-The last two columns give the worst slack over the three corners when the
-block alone is timed at the top level from its Liberty views, with those
-drivers and loads, and with the front end's registers clocked at the block's
-pin arrival plus the mean register insertion of the table above. They are the
-room that the top level's wiring has at each boundary.
+loaded by 20 fF. The budgets are the neighbours' own delays, so the grade has
+the same budgets in nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -255,46 +514,60 @@ room that the top level's wiring has at each boundary.
    * - Ports
      - Clock, counted from
      - Outside, max / min (ns)
-     - Setup slack (ns)
-     - Hold slack (ns)
    * - ``ref_valid``, ``ref_data``, ``trim_ready``
      - clk_core, mean arrival
      - 5.1 / 0.0 input delay (``trim_ready`` 6.4 / 0.0)
-     - +2.26 (ss)
-     - +0.24 (ff)
    * - ``trim_valid``, ``trim_data``, ``dither_chip``
      - clk_core, mean arrival
      - 6.4 / 0.0 output delay
-     - +3.47 (ss)
-     - +0.31 (ff)
    * - ``obs_valid``, ``obs_data``
      - clk_obs, at the pin
      - 5.7 / 1.0 input delay
-     - +5.33 (ss)
-     - +0.62 (ss)
    * - ``ring_data_in``, ``ring_frame_in``
      - clk_ring, mean arrival
      - 20.0 / 0.0 input delay
-     - +27.98 (ss)
-     - +0.26 (ff)
    * - ``ring_data_out``, ``ring_frame_out``
      - clk_ring, mean arrival
      - 20.0 / 0.0 output delay
-     - +27.74 (ss)
-     - +0.44 (ff)
    * - ``scan_in``, ``scan_out`` (shift)
      - clk_scan, mean arrival
      - 10.0 / 0.0
-     - not timed from the views
-     - not timed from the views
    * - ``rst_core_n``, ``rst_obs_n``, ``rst_ring_n``
      - asynchronous
-     - 12.698 to the synchronizers
-     - no budget
-     - no hold check
+     - one clk_core period to the synchronizers, no hold check
 
 In ``func`` the scan ports, and in the test modes the functional ports, are
 held idle and bounded by one clk_core period only.
+
+The table below gives the worst slack over the three corners, with its
+corner, when the block alone is timed at the top level from its Liberty
+views, with those drivers and loads, and with the front end's registers
+clocked at the block's pin arrival plus the mean register insertion of the
+insertion tables under Clocks. The view checks of each hand-off report it
+(``checks/liberty_<corner>.txt``). It is the room that the top level's wiring
+has at each boundary. The scan ports are not timed from the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 78.75 MHz block, setup / hold (ns)
+     - Grade, setup / hold (ns)
+   * - ``ref_valid``, ``ref_data``, ``trim_ready``
+     - +2.081 (ss) / +0.258 (ff)
+     - +1.125 (ss) / +0.241 (ff)
+   * - ``trim_valid``, ``trim_data``, ``dither_chip``
+     - +3.770 (ss) / +0.285 (ff)
+     - +2.329 (ss) / +0.295 (ff)
+   * - ``obs_valid``, ``obs_data``
+     - +5.525 (ss) / +0.727 (tt)
+     - +4.310 (ss) / +0.670 (ss)
+   * - ``ring_data_in``, ``ring_frame_in``
+     - +28.101 (ss) / +0.221 (ff)
+     - +27.788 (ss) / +0.252 (ff)
+   * - ``ring_data_out``, ``ring_frame_out``
+     - +27.565 (ss) / +0.445 (ff)
+     - +27.533 (ss) / +0.459 (ff)
 
 Resets
 ------
@@ -311,7 +584,7 @@ given in *Scheldt-CAL specification*, section Resets.
      - Minimum low time
      - After release
    * - ``rst_core_n``
-     - 400 ns (31 clk_core cycles)
+     - 400 ns (31 clk_core cycles, 35 in the grade)
      - ``ref_data`` is read from the first clk_core cycle. The trim state is
        cleared in 128 cycles (``init_done``), and no capture starts in the
        first 256 cycles.
@@ -376,46 +649,57 @@ Modes).
 Scan
 ----
 
-The block holds eight chains, stitched by location after the first global
-placement. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, is shifted
-by clk_scan through the mux at its clock root, and is not inverted. The
-lengths below were traced from the hand-off netlist.
+Every register is a scan flip-flop on one of eight chains. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``, is shifted by clk_scan through the
+mux at its clock root, and is not inverted. The chains were stitched by
+location after the first global placement. Release 1.1's ECO put each of its
+new registers into the chain just ahead of the nearest register on the same
+clock leaf, so the 78.75 MHz block's clk_core chains are no longer of equal
+length. The scan shift check traces every chain from the netlist of each
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Registers of
-     - Length (cells)
-   * - 0 to 4
+     - 78.75 MHz block (cells)
+     - Grade (cells)
+   * - 0 to 5
      - clk_core
-     - 1,266 each
-   * - 5
-     - clk_core
-     - 1,267
+     - 8,338 in all
+     - 1,389 in chains 0 and 3, 1,390 in chains 1, 2, 4 and 5
    * - 6
      - clk_obs
+     - 432
      - 432
    * - 7
      - clk_ring
      - 234
+     - 234
+   * - All
+     -
+     - 9,004
+     - 9,004
+
+For the 78.75 MHz block only the total of chains 0 to 5 is recorded, and a
+pattern takes as many shift cycles as its longest chain has cells. In the
+grade a pattern takes 1,390 shift cycles, 55.6 us at 25 MHz.
 
 No chain crosses between clock trees, so no lockup latch is needed. In shift
 the scan ports have a budget of 10.0 ns on either side of the mean clk_scan
-arrival, which is written out in the resolved ``shift`` constraints. A
-pattern takes 1,267 shift cycles, 50.7 us at 25 MHz.
+arrival, which is written out in the resolved ``shift`` constraints.
 
 Hand-off files
 --------------
 
-``make handoff`` writes the files below into ``build/handoff/`` from the
-routed design in the flow folder (``FLOW``, by default ``build/flow``), then
-reads every view back and checks it (``make handoff-views-check`` runs the
-checks alone). To take the views from another routed run without building it
-again, name its folder and mark its results as old, for example::
-
-   make handoff FLOW=build/route SYNTH_DIR=build/route/synth \
-       -o build/route/final.def -o build/route/final.gds
+``make r13-eco-handoff`` writes the files below for the 78.75 MHz block into
+``build/r13/eco/handoff/``, from the routed layout of its clock ECO in
+``build/r13/eco/flow``. ``make r13-2g8-handoff`` does the same for the grade,
+from ``build/r13/2g8/flow`` into ``build/r13/2g8/handoff/``. Each then reads
+every view back and checks it. ``make handoff`` and ``make grade-handoff``
+still write the views of releases 1.0 and 1.2 into ``build/handoff/`` and
+``build/2g8/handoff/``, and these are not the delivered blocks.
 
 .. list-table::
    :header-rows: 1
@@ -440,15 +724,17 @@ again, name its folder and mark its results as old, for example::
      - The constraints of each mode as the timer holds them after the tree
        at each corner, with the budgets' reference registers written out
    * - ``clock_insertion.txt``
-     - The insertion table above
+     - The insertion table of the layout, given under Clocks
    * - ``checks/``
      - The reports of the view checks
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The committed
-constraints source ``/opt/signoff/sdc.tcl``, the project sign-off's Tcl file
-that finds the mean clock arrival. An integrator without it uses the resolved
-copies, whose reference register differs between corners because each corner
-has its own mean.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The grade's
+copies of the constraints set ``core_period`` to 11.428 in their first lines,
+and need no environment. The committed constraints source
+``/opt/signoff/sdc.tcl``, the project sign-off's Tcl file that finds the mean
+clock arrival. An integrator without it uses the resolved copies, whose
+reference register differs between corners because each corner has its own
+mean.
 
 Each timing view is written in a session with only its own corner loaded,
 from the ``func`` constraints without their ``set_driving_cell`` lines,
@@ -464,13 +750,14 @@ tighter than the block's own timing on those paths, such as ``scan_out`` in
 What the hand-off checks
 ------------------------
 
-Each view is read back in a tool session of its own. The checks and their
-results on the signed-off layout are given in the run record *Hand-off
-views*. In short, the LEF is held to the pin plan above and to the routed
-DEF, the GDS to the DEF and to the kit's SRAM layouts, each Liberty view is
-timed at the top level against the port budgets, and the clock insertion is
-rebuilt from the hand-off netlist and parasitics at each corner.
-``make handoff-check-bad-input`` shows every check failing on a bad input.
+Each view is read back in a tool session of its own. The checks are given in
+the run record *Hand-off views*, and both release 1.3 hand-offs pass them. In
+short, the LEF is held to the pin plan above and to the routed DEF, the GDS
+to the DEF and to the kit's SRAM layouts, each Liberty view is timed at the
+top level against the port budgets, and the clock insertion is rebuilt from
+the hand-off netlist and parasitics at each corner.
+``make r13-eco-handoff-bad-input`` and ``make r13-2g8-handoff-bad-input``
+show every check failing on a bad input.
 
 What the top level must check
 -----------------------------
@@ -478,74 +765,15 @@ What the top level must check
 The block cannot check these, and they are left to the top level:
 
 - The routing of clk_obs with ``obs_data`` and ``obs_valid`` from the ADC.
-  The skew between them adds directly to the obs budgets, which leave
-  +0.62 ns of hold and +5.33 ns of setup at the block's pins.
+  The skew between them adds directly to the obs budgets, whose slack at the
+  block's pins is given under Port budgets.
 - Metal density and fill. The block's layout was not checked for density and
   holds no fill shapes.
 - Timing, power and IR drop through the SRAMs, which rest on the macros'
   typical-only views, derated by 10%. The block's figures for them are
   estimates, and the SRAMs are black boxes in the block's DRC and LVS.
-- The top level's balance of clk_core against the insertion above, and flat
-  timing across the block's boundary in every mode, the test modes included.
+- The top level's balance of clk_core against release 1.3's insertion
+  tables, and flat timing across the block's boundary in every mode, the test
+  modes included.
 - DRC and LVS of the merged GDS in the top-level layout, and the top level's
   share of the IR drop.
-
-The 2.8 GS/s grade
-------------------
-
-The grade is a block of its own for the 2.8 GS/s DAC, with release 1.1's
-function, clk_core and clk_obs at 87.5 MHz (11.428 ns), and its own layout.
-``make grade-handoff`` writes the same files as above into
-``build/2g8/handoff/``, from the grade's routed design in ``build/2g8/flow``.
-Its copies of the constraints set ``core_period`` to 11.428 in their first
-lines, and need no environment. The port budgets are those above, in
-nanoseconds, since they are the neighbours' own delays. What differs from the
-notes above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - The grade
-   * - Outline
-     - 2,924.22 x 1,863.2 um, 52.44 um wider
-   * - West-edge pins
-     - At the same places as above
-   * - South and north pins
-     - In the same order, spread a little wider: ``obs_data`` from x 1,238.55
-       to 1,457.51 um, ``scan_in`` from 1,302.95 to 1,375.17 um and
-       ``scan_out`` from 1,385.29 to 1,457.51 um
-   * - Registers
-     - 9,004
-   * - Power of the sustained workload
-     - 126.4 mW at the typical corner (sign-off run), static IR drop 0.042%
-
-clk_core and clk_obs insertion of the grade, from its hand-off views:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - clk_core registers, min / mean / max (ns)
-     - clk_core macro pins (ns)
-     - clk_obs mean (ns)
-     - clk_ring mean (ns)
-   * - ss, 100 C, 1.60 V
-     - 2.806 / 3.065 / 3.218
-     - 3.027 / 3.108 / 3.195
-     - 1.411
-     - 1.121
-   * - tt, 25 C, 1.80 V
-     - 1.534 / 1.680 / 1.761
-     - 1.657 / 1.706 / 1.756
-     - 0.761
-     - 0.610
-   * - ff, -40 C, 1.95 V
-     - 1.015 / 1.121 / 1.182
-     - 1.098 / 1.137 / 1.173
-     - 0.512
-     - 0.414
-
-The grade is release 1.2, signed off with a testbench whose stimulus is
-timed by clock edges and design events (*Scheldt-CAL releases*, Release
-1.2).

@@ -599,7 +599,7 @@ Clock tree
 ----------
 
 clk_core enters at mid-height on the west edge and passes its mux beside the
-pin. A root buffer beside the mux drives about twenty placed line buffers,
+pin. A root buffer beside the mux drives 25 or 26 placed line buffers,
 each of which drives one line east along the middle band to one or two taps:
 the west-edge registers, the trim update, three columns along the north
 channel, the middle of the band, the lane array and the south channel. A
@@ -621,9 +621,35 @@ placed east of the macro rows. Clock gates sit at the taps of their clusters
 (capture datapath, each lane group, trim update, configuration) so that gated
 and free branches see the same depth.
 
-clk_obs has a small tree at the south edge. Its insertion must stay near
-1.0 ns, because the minimum input delay is 1.0 ns at the pin and any excess is
-paid for in hold buffers. clk_ring has a small tree at the north edge.
+clk_obs has a small tree at the south edge, a mux and three buffer levels to
+432 registers, about 1.4 ns from an ideal edge at the pin at the slow corner.
+clk_ring has a small tree at the north edge.
+
+The insertion that the observation budgets allow is set by hold at the obs
+inputs. Data leave the ADC at least 1.0 ns after its clock edge at the pin,
+then pass the port buffer (0.57 ns at the slow corner) to a FIFO register
+whose D input has a hold time of -0.83 ns (sky130_fd_sc_hd__sedfxtp_1, slow
+corner). With 0.05 ns of hold uncertainty the register's clock may arrive up
+to about 2.3 ns after the pin edge at the slow corner (1.0 + 0.57 + 0.83 -
+0.05, with the buf_2 driver at the pin), and the routed layouts meet hold at
+the obs inputs with +0.64 ns at the slow corner and +0.74 ns at the fast one,
+without a hold buffer. The setup side gives no lower bound. An earlier issue of
+this plan asked for about 1.0 ns here, on the assumption of a zero hold time
+and no port buffer. A tree of one level below a larger mux reaches 1.03 ns but
+puts 236.7 ps of slew on the obs registers at the typical corner, where the
+sign-off limit is 150 ps, so the three levels stay.
+
+Release 1.3 changes the clk_core tree by a clock ECO on the routed layouts
+of releases 1.1 and 1.2, because their latest clk_core registers ended 31 to
+34 ps under the insertion limit. Every clk_core branch passes the mux and the
+root buffer, and the single root drove all line buffers, about 0.19 pF of
+clkbuf_16 inputs, in 0.49 ns. Two root buffers beside the mux now drive every
+other line each, which makes every clk_core sink 0.12 to 0.16 ns earlier and
+leaves the skew between branches as it was. In shift mode the obs and ring
+trees take clk_scan through two delay stages that were sized for the old
+clk_core insertion, so the ECO gives the second stage the shorter delay cell
+(clkdlybuf4s25_2 in place of clkdlybuf4s50_2) to keep the three trees
+together.
 
 2.8 GS/s grade
 --------------
@@ -644,10 +670,10 @@ at 78.75 MHz.
 
 The port budgets are the neighbours' own delays and stay in nanoseconds. At
 the slow corner a clk_core path has 11.428 ns less 0.38 ns of uncertainty
-and 5% derates, about 10.5 ns. After the 5.1 ns reference input about 5.9 ns
+and 5% derates, about 10.5 ns. After the 5.1 ns reference input about 5.4 ns
 remain inside the block, and before the 6.4 ns trim and dither outputs about
-4.6 ns, so the port registers stay within 200 um of their pins. Macro read
-data arrive about 6.9 ns after the rising edge, which leaves about 4.4 ns to
+4.1 ns, so the port registers stay within 200 um of their pins. Macro read
+data arrive about 6.9 ns after the rising edge, which leaves about 3.6 ns to
 the register beside the macro. The crossings are bounded by one period of
 11.428 ns and the Gray pointer bits by half a period, 5.714 ns.
 
@@ -666,8 +692,8 @@ Budgets
 
 At the slow corner a clk_core path has 12.698 ns less 0.38 ns of uncertainty
 and 5% derates, about 11.7 ns. The reference inputs arrive 5.1 ns into the
-cycle and the outputs must leave 6.4 ns before its end, so about 7.2 ns and
-5.9 ns remain inside the block, and the port registers sit within 200 um of
+cycle and the outputs must leave 6.4 ns before its end, so about 6.6 ns and
+5.3 ns remain inside the block, and the port registers sit within 200 um of
 their pins. Macro read data arrive about 6.9 ns after the rising edge with
 the 10% derate on their typical-only view, which leaves about 5 ns to the
 register beside the macro. The accumulate loop, a 30-bit add with its

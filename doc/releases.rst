@@ -5,6 +5,8 @@ A release of ``scheldt_cal`` is a commit whose fresh clone rebuilds the
 layout from the checkout and passes the whole sign-off run. Release 1.0 is
 the block's first release, at 78.75 MHz. Release 1.1 adds the update gate to
 that layout as a functional ECO. Release 1.2 is the 2.8 GS/s speed grade.
+Release 1.3 is a clock ECO on the routed layouts of releases 1.1 and 1.2,
+and its two layouts are the ones delivered.
 
 Timing is at the slow corner (ss, 100 C, 1.60 V) unless noted. The SRAMs
 have typical views only, so every figure of timing, power or IR drop through
@@ -255,7 +257,9 @@ Open
 - The ECO stage balances the new clock leaves on the placement estimate and
   does not correct them on the routed parasitics. The routed margins are
   0.031 ns to the insertion limit and 0.068 ns to the skew limit across the
-  three trees in shift.
+  three trees in shift. Release 1.3 restores the margins (0.151 ns and
+  0.187 ns) but leaves the twins, which no fix on the routed parasitics
+  made earlier.
 - Four mutants survive (29 of 30 and 17 of 20 killed). In the function
   group's run on the patched copy the survivors were 26, 90, 95 and 99, of
   the same kinds as release 1.0's.
@@ -364,6 +368,120 @@ Open
 - ``latency`` seed 2 passes its current check by 0.005 LSB.
 - Tight own margins: 0.562 ns of skew across the three trees in shift
   against 0.6 ns, and register insertion 34 ps under the 3.5 ns limit.
+  Release 1.3 restores them (0.412 ns and 3.338 ns).
 - The own power estimate (128.79 mW) agrees with the sign-off figure
   (126.4 mW) within 1.9%, but splits it differently between the
   SRAMs and the standard cells. It is no longer part of ``make signoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is one scripted clock ECO stage on each of the two routed
+databases that were delivered before it: release 1.1's at 78.75 MHz (DEF md5
+e418c8fe) and the grade's at 87.5 MHz (2b409ca0). The RTL, the patches, the
+testbenches, the constraints and the stages that build those two databases
+are unchanged, so ``make`` still builds releases 1.0, 1.1 and 1.2 byte for
+byte. The stage adds a second clk_core root buffer, gives the second
+clk_scan delay stage a shorter delay cell and puts a buffer ahead of the
+ring mux's scan input. Each layout has its own sign-off configuration
+(``signoff/scheldt_cal_r13.toml``, ``signoff/scheldt_cal_2g8_r13.toml``) with
+the locked limits of its clock, a ``[frozen]`` table against its base DEF and
+goals for what the ECO may change. Its record is `Release 1.3, the clock ECO
+<../runs/14_clock_eco.rst>`__.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Record
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on 5d4b7cb, fresh clone,
+       empty build folder (96 minutes)
+     - SIGNOFF PASS for release 1.0 (29 checks, DEF md5 aeaa93e3), for
+       release 1.3 at 78.75 MHz (30 checks, 46d6fffc) and for release 1.3's
+       grade (30 checks, 8c497d9f), every own check passing on the three
+       layouts. Releases 1.1 and 1.2 were rebuilt to e418c8fe and 2b409ca0
+       as the bases and not judged again.
+     - `Release 1.3, the clock ECO <../runs/14_clock_eco.rst>`__
+   * - ``make release-run-r13-eco`` and ``make release-run-r13-2g8``
+       (``signoff run ... --release``) on that run's two release 1.3
+       layouts, each with its own output folder (28 and 25 minutes)
+     - SIGNOFF PASS for each, 31 checks passed, ``lock``, ``frozen``,
+       ``goals`` and ``record`` (17 of 17) among them, nothing open
+     - `Release 1.3, the clock ECO <../runs/14_clock_eco.rst>`__
+
+Figures of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3, 78.75 MHz
+     - Release 1.2 (grade)
+     - Release 1.3, grade
+   * - clk_core registers at ss, buf_2 driver at the pin (own script)
+     - 3.057 to 3.469 ns
+     - 2.936 to 3.349 ns
+     - 3.054 to 3.466 ns
+     - 2.926 to 3.338 ns
+   * - Skew across the three trees in shift, ss / ff (own script)
+     - 0.532 / 0.181 ns
+     - 0.413 / 0.154 ns
+     - 0.562 / 0.188 ns
+     - 0.412 / 0.164 ns
+   * - clk_obs from an ideal edge at ss (hand-off table, mean)
+     - 1.452 ns
+     - 1.452 ns
+     - 1.411 ns
+     - 1.411 ns
+   * - Setup / hold, worst over modes and corners (sign-off)
+     - +0.889 / +0.110 ns
+     - +0.894 / +0.110 ns
+     - +0.878 / +0.131 ns
+     - +0.862 / +0.123 ns
+   * - Hold buffers (own script)
+     - 0.36%
+     - 0.36%
+     - 0.42%
+     - 0.42%
+   * - Clock power of the sustained workload (sign-off, tt)
+     - 20.63 mW
+     - 20.65 mW
+     - 21.84 mW
+     - 21.86 mW
+
+Closed
+~~~~~~
+
+- clk_core insertion at ss under 3.40 ns on both layouts (3.349 and
+  3.338 ns), by a second root buffer that speeds up every branch rather than
+  pads added to the early ones.
+- Skew of 0.50 ns at most in each domain and across the three trees in
+  shift, at ss and ff, on both layouts (worst 0.413 ns).
+- The plan's clk_obs figure, corrected with its derivation from the
+  observation budgets (plan, Clock tree). Hold at the obs inputs holds with
+  +0.64 ns at ss without a hold buffer at 1.41 to 1.45 ns of insertion.
+- Hand-off views of both release 1.3 layouts, written and checked by
+  ``make r13-eco-handoff`` and ``make r13-2g8-handoff``.
+
+Open
+~~~~
+
+- The twins of the update gate's registers in release 1.1's layout stay
+  about 0.12 ns later than their gate's own registers. Four ways of moving
+  them earlier on the routed parasitics each made them later (clock ECO runs
+  2, 3, 4 and 6).
+- The issue's target for clk_obs (within 0.1 ns of 1.0 ns from the pin at
+  ss) is not met: a tree that reaches it (1.000 to 1.053 ns, clock ECO run 2)
+  puts 236.7 ps of slew on the obs registers at tt, over the sign-off limit
+  of 150 ps, and the plan's figure is corrected instead.
+- Releases 1.1's and 1.2's open items that the clock ECO does not touch stay
+  open for the release 1.3 layouts: the convergence of the ``workload`` run
+  at some window placements, the ``UPDATE_GATE`` band of the grade's
+  testbench, the late core-reset case of ``resets``, ``latency`` seed 2 by
+  0.005 LSB and the typical-only SRAM views.

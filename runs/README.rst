@@ -396,6 +396,68 @@ compares against.
      - 0
      - clean
      - 509,633
+   * - 14_clock_eco, runs 1 to 6
+     - clock ECO stage on releases 1.1 and 1.2, uncommitted versions
+     - routed; run 1 invalid (overlapping muxes), runs 2 to 6 one-level
+       clk_obs tree and twin fixes: clock slew 236.7 ps at the obs
+       registers at tt, twins later with every fix
+     - +0.57 / +0.61 (stage timer)
+     - 0
+     - +0.08 to +0.13 (stage timer)
+     - 0
+     - 0 router violations from run 2
+     - not measured
+   * - 14_clock_eco, runs 7 and 8
+     - second delay stage clkdlybuf4s25_2, then 25_1
+     - routed; three trees in shift 0.412 / 0.497 ns (run 7), 0.962 /
+       0.913 ns (run 8)
+     - +0.57 / +0.61 (stage timer)
+     - 0
+     - run 8: -0.07 in shift (grade)
+     - 0
+     - 0 router violations
+     - not measured
+   * - 14_clock_eco, run 9
+     - 5d4b7cb, working tree
+     - routed, own checks and partial sign-off runs (logic, timing,
+       layout, goals): all passed but the bench goals, which those runs do
+       not measure
+     - +0.894 / +0.862
+     - 0
+     - +0.110 / +0.123
+     - 0
+     - 0 router violations
+     - 508,340 / 509,664 (own script)
+   * - 14_clock_eco, make signoff
+     - 5d4b7cb, fresh clone, empty build folder
+     - make signoff, three whole sign-off runs: PASS (release 1.0, 29
+       checks), PASS (release 1.3 at 78.75 MHz, 30), PASS (release 1.3
+       grade, 30), 96 minutes
+     - +1.351 / +0.894 / +0.862
+     - 0
+     - +0.139 / +0.110 / +0.123
+     - 0
+     - clean
+     - 465,962 / 508,340 / 509,664
+   * - 14_clock_eco, CI
+     - clean checkout of 5d4b7cb, empty HOME
+     - .ci/run, 14 steps passed in 831 s beside a sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 14_clock_eco, --release
+     - the two release 1.3 layouts of that run
+     - signoff run --release on each: SIGNOFF PASS, 31 checks, record 17 of
+       17 (28 and 25 minutes)
+     - +0.894 / +0.862
+     - 0
+     - +0.110 / +0.123
+     - 0
+     - clean
+     - 508,340 / 509,664
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

@@ -29,6 +29,21 @@ scheldt_cal-eco,setup_slack_ns,0.888865
 scheldt_cal-eco,synth_cells,36194
 scheldt_cal-eco,timed_endpoints,46091
 scheldt_cal-eco,wire_length_um,2.75335e+06
+scheldt_cal-r13,bench_block_cycles,1536
+scheldt_cal-r13,bench_trim_update_cycles,133
+scheldt_cal-r13,cell_area_um2,508340
+scheldt_cal-r13,core_area_um2,5.05195e+06
+scheldt_cal-r13,die_area_um2,5.3507e+06
+scheldt_cal-r13,excepted_endpoints,1621
+scheldt_cal-r13,exceptions,21
+scheldt_cal-r13,hold_slack_ns,0.110272
+scheldt_cal-r13,max_delays_ns,19.047
+scheldt_cal-r13,period_ns,12.698
+scheldt_cal-r13,power_mw,117.469
+scheldt_cal-r13,setup_slack_ns,0.894103
+scheldt_cal-r13,synth_cells,36194
+scheldt_cal-r13,timed_endpoints,46091
+scheldt_cal-r13,wire_length_um,2.7534e+06
 scheldt_cal_2g8,bench_block_cycles,1536
 scheldt_cal_2g8,bench_trim_update_cycles,133
 scheldt_cal_2g8,cell_area_um2,509633
@@ -44,3 +59,18 @@ scheldt_cal_2g8,setup_slack_ns,0.878297
 scheldt_cal_2g8,synth_cells,36906
 scheldt_cal_2g8,timed_endpoints,46077
 scheldt_cal_2g8,wire_length_um,2.65589e+06
+scheldt_cal_2g8-r13,bench_block_cycles,1536
+scheldt_cal_2g8-r13,bench_trim_update_cycles,133
+scheldt_cal_2g8-r13,cell_area_um2,509664
+scheldt_cal_2g8-r13,core_area_um2,5.14551e+06
+scheldt_cal_2g8-r13,die_area_um2,5.44841e+06
+scheldt_cal_2g8-r13,excepted_endpoints,1641
+scheldt_cal_2g8-r13,exceptions,21
+scheldt_cal_2g8-r13,hold_slack_ns,0.123415
+scheldt_cal_2g8-r13,max_delays_ns,17.142
+scheldt_cal_2g8-r13,period_ns,11.428
+scheldt_cal_2g8-r13,power_mw,126.4
+scheldt_cal_2g8-r13,setup_slack_ns,0.861595
+scheldt_cal_2g8-r13,synth_cells,36906
+scheldt_cal_2g8-r13,timed_endpoints,46077
+scheldt_cal_2g8-r13,wire_length_um,2.65596e+06
