@@ -633,8 +633,8 @@ corner). With 0.05 ns of hold uncertainty the register's clock may arrive up
 to about 2.3 ns after the pin edge at the slow corner (1.0 + 0.57 + 0.83 -
 0.05, with the buf_2 driver at the pin), and the routed layouts meet hold at
 the obs inputs with +0.64 ns at the slow corner and +0.74 ns at the fast one,
-without a hold buffer. The setup side gives no lower bound. An earlier issue of
-this plan asked for about 1.0 ns here, on the assumption of a zero hold time
+without a hold buffer. The setup side gives no lower bound. An earlier version
+of this plan asked for about 1.0 ns here, on the assumption of a zero hold time
 and no port buffer. A tree of one level below a larger mux reaches 1.03 ns but
 puts 236.7 ps of slew on the obs registers at the typical corner, where the
 sign-off limit is 150 ps, so the three levels stay.

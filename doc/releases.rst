@@ -476,7 +476,7 @@ Open
   about 0.12 ns later than their gate's own registers. Four ways of moving
   them earlier on the routed parasitics each made them later (clock ECO runs
   2, 3, 4 and 6).
-- The issue's target for clk_obs (within 0.1 ns of 1.0 ns from the pin at
+- The release's target for clk_obs (within 0.1 ns of 1.0 ns from the pin at
   ss) is not met: a tree that reaches it (1.000 to 1.053 ns, clock ECO run 2)
   puts 236.7 ps of slew on the obs registers at tt, over the sign-off limit
   of 150 ps, and the plan's figure is corrected instead.
