@@ -480,7 +480,7 @@ Open
   ss) is not met: a tree that reaches it (1.000 to 1.053 ns, clock ECO run 2)
   puts 236.7 ps of slew on the obs registers at tt, over the sign-off limit
   of 150 ps, and the plan's figure is corrected instead.
-- Releases 1.1's and 1.2's open items that the clock ECO does not touch stay
+- The open items of releases 1.1 and 1.2 that the clock ECO does not touch stay
   open for the release 1.3 layouts: the convergence of the ``workload`` run
   at some window placements, the ``UPDATE_GATE`` band of the grade's
   testbench, the late core-reset case of ``resets``, ``latency`` seed 2 by
