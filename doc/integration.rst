@@ -584,7 +584,7 @@ given in *Scheldt-CAL specification*, section Resets.
      - Minimum low time
      - After release
    * - ``rst_core_n``
-     - 400 ns (31 clk_core cycles, 35 in the grade)
+     - 400 ns
      - ``ref_data`` is read from the first clk_core cycle. The trim state is
        cleared in 128 cycles (``init_done``), and no capture starts in the
        first 256 cycles.
@@ -594,15 +594,16 @@ given in *Scheldt-CAL specification*, section Resets.
        ``alignment_lost`` and clears ``cal_enable``, so software must search
        the alignment again before calibration resumes.
    * - ``rst_ring_n``
-     - 400 ns (8 clk_ring cycles)
+     - 400 ns
      - A ring frame may start in the first clk_ring cycle.
 
-Each minimum holds with all three functional clocks running. At power-up the
-three clocks are started, the three resets are held low together for at least
-400 ns and then released in any order. During a core reset ``dither_chip`` is
-all zero, which the front end must take as a chip of -1 on every trim, so it
-should apply no dither until the engine is out of reset. In the test modes
-the three resets are held high.
+The minimum of 400 ns is 8 clk_ring cycles and 32 clk_core cycles (36 at
+87.5 MHz), and it holds with all three functional clocks running. At power-up
+the three clocks are started, the three resets are held low together for at
+least 400 ns and then released in any order. During a core reset
+``dither_chip`` is all zero, which the front end must take as a chip of -1 on
+every trim, so it should apply no dither until the engine is out of reset. In
+the test modes the three resets are held high.
 
 Modes
 -----

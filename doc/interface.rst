@@ -157,12 +157,13 @@ Observation port
 
 ``obs_data[11:0]`` is the earlier and ``obs_data[23:12]`` the later of two ADC
 samples, each 12-bit two's complement. Every clk_obs cycle writes
-{``obs_valid``, ``obs_data``} into the FIFO once the FIFO is out of reset,
-valid or not. The FIFO holds sixteen words. Its read side starts to deliver
-one word per clk_core cycle when its level reaches ``FIFO_START``, and then
-delivers every cycle. A write into a full FIFO (overflow) is dropped, and a
-cycle in which the FIFO is empty (underflow) delivers no word: each sets its
-sticky status bit and ``alignment_lost``, and clears ``cal_enable``.
+{``obs_valid``, ``obs_data``} into the FIFO, valid or not, from the first
+word after a FIFO reset that `Resets`_ gives. The FIFO holds sixteen words.
+Its read side starts to deliver one word per clk_core cycle when its level
+reaches ``FIFO_START``, and then delivers every cycle. A write into a full
+FIFO (overflow) is dropped, and a cycle in which the FIFO is empty
+(underflow) delivers no word: each sets its sticky status bit and
+``alignment_lost``, and clears ``cal_enable``.
 
 The latency from the port to the capture is fixed once the FIFO has primed,
 but depends by one cycle on the phase between the clocks at priming. It is
@@ -194,9 +195,9 @@ transfers on a rising edge at which ``trim_valid`` and ``trim_ready`` are both
 1. ``trim_valid`` stays high and ``trim_data`` stays unchanged until the
 transfer. ``trim_valid`` never depends on ``trim_ready`` in the same cycle.
 An update sends exactly 126 words, in the order of the specification's trim
-update. With ``trim_ready`` held at 1 the last word transfers 133 cycles
-after the end of the last pass (see `Figures`_), inside the requirement of
-140.
+update. When the update unit is idle at the end of the last pass and
+``trim_ready`` is held at 1, the last word transfers 133 cycles after that
+end (see `Figures`_), inside the requirement of 140.
 
 Configuration ring
 ------------------
@@ -239,23 +240,28 @@ is for this stage, and leaves it as a response:
    * - [45]
      - accepted: the command was issued to the core
    * - [44]
-     - read valid: [39:0] hold the result of the last completed read
+     - read valid: the last accepted read has completed
    * - [43:40]
      - 0
    * - [39:32]
-     - address of the last completed read
+     - address of the last completed read, kept across a core reset and 0
+       after a ring reset
    * - [31:0]
-     - data of the last completed read
+     - data of the last completed read, whatever [44] shows, kept across a
+       core reset and 0 after a ring reset
 
 A command is accepted when no earlier command of this stage is still in
-flight and the core is out of reset. A command that is not accepted is
+flight and the stage does not yet see the core in reset (the specification's
+resets section gives the delay). A command that is not accepted is
 dropped, and software sends it again. A read returns its data in the response
 to a later frame addressed to this stage: the read-valid flag is cleared when
 a read is accepted, so the response of the accepting frame already shows it
-cleared, and set when its data arrives. Writes are posted. A command
-completes within 2,400 ns of its acceptance, trim-state accesses during an
-update included, so a stage sent one frame per 49 cycles never refuses two in
-a row.
+cleared, and set when its data arrives. Writes are posted. A command that
+waits for nothing executes in the fourth clk_core cycle that begins after the
+clk_ring edge following the one that samples its last bit, or in the fifth
+when the synchronizer resolves late. A command completes within 2,400 ns of
+its acceptance, trim-state accesses during an update included, so a stage sent
+one frame per 49 cycles never refuses two in a row.
 
 Registers
 ---------
@@ -287,8 +293,8 @@ are ignored. Fields not listed read 0.
      - REF_DELAY
      - RW
      - 4
-     - [8:0] delay in instants; a write below 4 stores 4 and one above 509
-       stores 509
+     - [8:0] delay in instants. Bits [31:9] of a write are ignored, a value
+       below 4 stores 4 and one above 509 stores 509.
    * - 0x03
      - CHIP_PHASE
      - RW
@@ -331,9 +337,11 @@ are ignored. Fields not listed read 0.
      - [31:0] integrator word of trim (address - 0x80)
 
 ``busy`` is 1 while a capture, a replay or an update is running, or a
-captured bank or an update is pending. ``update_active`` is 1 from the first gradient read of an update
-to its last trim transfer. ``init_done`` rises 128 cycles after the core
-reset's release, when the trim state has been cleared.
+captured bank or an update is pending. ``update_active`` is 1 from the first
+gradient read of an update to its last trim transfer. ``init_done`` rises
+when the trim state has been cleared, 128 cycles after the core reset's
+release. Each status bit, ``BLOCK_COUNT`` and ``RESIDUAL_SUM`` follows the
+event that defines it within eight cycles. The exact cycle is free.
 
 A ring write to ``CONTROL`` that sets ``cal_enable`` also clears nothing else;
 the sticky bits are cleared only through ``STATUS``.
@@ -381,10 +389,13 @@ Resets
 ------
 
 Each reset alone and its minimum length are given in the specification's
-resets section. After release, a port accepts a transfer in the first cycle:
-a ring frame may start in the first clk_ring cycle after ``rst_ring_n`` rises,
-and ``ref_data`` is read in the first clk_core cycle after ``rst_core_n``
-rises. ``ring_data_out`` and ``ring_frame_out`` are 0 during a ring reset,
+resets section. After release, the ring and reference ports accept a transfer
+in the first cycle: a ring frame may start in the first clk_ring cycle after
+``rst_ring_n`` rises, and ``ref_data`` is read in the first clk_core cycle
+after ``rst_core_n`` rises. After a FIFO reset, the first word written is the
+one sampled at the third clk_obs edge after ``rst_obs_n`` rises (after
+``rst_core_n`` rises, for a core reset). Words sampled before it are dropped.
+``ring_data_out`` and ``ring_frame_out`` are 0 during a ring reset,
 ``trim_valid`` is 0 during a core reset and until the first update, and
 ``scan_out`` is 0 in the RTL.
 
@@ -403,3 +414,8 @@ trim state is being served, ``trim_valid`` rises in cycle *E* + 8, and with
 ``trim_ready`` held at 1 the words transfer in cycles *E* + 8 to *E* + 133.
 The testbench therefore takes *E* as the cycle in which ``trim_valid`` rises
 less 8, and the figure is 133 at every lane count.
+
+A ring access to trim state served in cycle *E* - 1, *E* or *E* + 1 delays
+``trim_valid`` by one, two or three cycles. An update that finds the unit
+still sending at *E* waits for it, and ``trim_valid`` then rises ten cycles
+after that update's last transfer.

@@ -310,15 +310,23 @@ later, as is normal for an integrating loop.
 Three interlocks keep back-pressure and errors to whole code periods:
 
 1. A bank is replayed only after a complete capture.
-2. A capture starts only at a code boundary at which no replay is running or
-   the pass that starts 8 cycles later is the running replay's last, no
-   captured bank waits for its replay, no update is pending or running, and
-   at least 256 cycles have passed since the last trim transfer of the last
-   update, because the loop takes up to that long (the reach of the reference
-   delay) to show a trim change at the FIFO output. It therefore ends before
-   the update of the running replay starts. No capture starts before
-   ``init_done``, nor in the first 256 cycles after the core reset's release,
-   while the reference delay fills.
+2. A capture starts only at a code boundary at which all of these hold:
+
+   - No replay is running, or the pass that starts 8 cycles later is the
+     running replay's last.
+   - No capture is running. A capture runs until its last word, or the word
+     that aborts it, has passed the residual arithmetic, so a capture aborted
+     at word 507 or later bars the next code boundary.
+   - No captured bank waits for its replay, and no update is pending or
+     running.
+   - The boundary lies in cycle *T* + 256 or later, *T* being the cycle of the
+     last trim transfer of the last update (counted as in the interface's
+     Figures), because the loop takes up to 256 cycles (the reach of the
+     reference delay) to show a trim change at the FIFO output.
+
+   A capture therefore ends before the update of the running replay starts.
+   No capture starts before ``init_done``, nor in the first 256 cycles after
+   the core reset's release, while the reference delay fills.
 3. A replay starts only when the update that last read its gradient half has
    finished. Interlock 2 already implies this; it is also asserted in the
    testbench.
@@ -334,12 +342,12 @@ alone).
 Errors
 ------
 
-A pair with ``obs_valid`` low, or whose delayed ``ref_valid`` is low, inside
-a capture window aborts the capture. The bank is not marked full, and the
-sticky ``capture_aborted`` status bit is set. A cycle in which the FIFO
-delivers no word, before it has primed or in an underflow, counts as a pair
-with ``obs_valid`` low, so an underflow inside a window also sets
-``capture_aborted``.
+A pair with ``obs_valid`` low, or with ``ref_valid`` low at either of its two
+delayed reference instants, inside a capture window aborts the capture. The
+bank is not marked full, and the sticky ``capture_aborted`` status bit is
+set. A cycle in which the FIFO delivers no word, before it has primed or in
+an underflow, counts as a pair with ``obs_valid`` low, so an underflow inside
+a window also sets ``capture_aborted``.
 
 A FIFO overflow or underflow, or a reset of either FIFO side, changes the
 latency from the ADC to the capture by an unknown number of cycles. Each sets
@@ -379,7 +387,9 @@ with one consistent set:
    * - ``GAIN``, ``OFFSET``
      - at the start of each capture window
    * - ``REF_DELAY``
-     - continuously; a change moves the pairing one pipeline delay later
+     - continuously. Word *j* of a window opened in cycle *c*\ :sub:`0` takes
+       the new delay when *c*\ :sub:`0` + *j* is at least three cycles after
+       the write's core cycle.
    * - ``FIFO_START``
      - when the FIFO primes
    * - ``CHIP_PHASE``
@@ -526,21 +536,29 @@ simulator.
        state is cleared again after release. The FIFO resets as one unit,
        with an overflow that has not yet been reported.
        ``trim_valid`` is low and ``dither_chip`` is all zero. Ring commands
-       are answered as not accepted until the core is out of reset.
+       are answered as not accepted until the core is out of reset, and a
+       command in flight at the reset is lost. The ring stage learns of a
+       core reset within two clk_ring cycles. A frame whose last bit arrives
+       in that time can still be accepted, and its command is lost in the
+       same way.
    * - ``rst_obs_n``
-     - The FIFO resets as one unit, the core sets ``alignment_lost`` and
-       clears ``cal_enable``. A capture in progress is aborted. Other core
-       state is kept.
+     - The FIFO resets as one unit. The core clears ``cal_enable`` once, when
+       it sees the reset, and a capture in progress is aborted. A write of
+       ``cal_enable`` = 1 while ``rst_obs_n`` is still low stands, and its
+       captures abort with ``capture_aborted`` until the FIFO has primed.
+       ``alignment_lost`` is set when the core, out of reset, sees
+       ``rst_obs_n`` fall, so an observation reset that is already low when
+       the core leaves reset sets nothing. Other core state is kept.
    * - ``rst_ring_n``
      - The ring stage and the ring side of the handshake reset. A command
        that the core has not yet seen is dropped; one it has seen completes.
        Configuration is kept. ``ring_frame_out`` and ``ring_data_out`` are
        low.
 
-Each reset must be held low for at least 400 ns (8 clk_ring cycles, 31
-clk_core cycles) with all three functional clocks running. That covers the
-two-stage synchronizers of the other domains, the FIFO's clear on both sides
-and the handshake's return to idle.
+Each reset must be held low for at least 400 ns, which is 8 clk_ring cycles
+and 32 clk_core cycles (36 at 87.5 MHz), with all three functional clocks
+running. That covers the two-stage synchronizers of the other domains, the
+FIFO's clear on both sides and the handshake's return to idle.
 
 Floorplan
 ---------
@@ -663,10 +681,10 @@ the same way as above.
 
 Every count in the design is in clock cycles, so the function and the cycle
 figures are release 1.1's. What is given in nanoseconds stays so: each reset
-is held low for at least 400 ns, which is 35 clk_core cycles at 87.5 MHz, and
-a ring command completes within 2,400 ns of its acceptance, about 210
-clk_core cycles. The ring carries fewer frames between two core events than
-at 78.75 MHz.
+is held low for at least 400 ns, which is 36 clk_core cycles at 87.5 MHz (see
+`Resets`_), and a ring command completes within 2,400 ns of its acceptance,
+about 210 clk_core cycles. The ring carries fewer frames between two core
+events than at 78.75 MHz.
 
 The port budgets are the neighbours' own delays and stay in nanoseconds. At
 the slow corner a clk_core path has 11.428 ns less 0.38 ns of uncertainty
