@@ -597,8 +597,8 @@ given in *Scheldt-CAL specification*, section Resets.
      - 400 ns
      - A ring frame may start in the first clk_ring cycle.
 
-The minimum of 400 ns is 8 clk_ring cycles and 32 clk_core cycles (36 at
-87.5 MHz), and it holds with all three functional clocks running. At power-up
+The minimum of 400 ns is 8 clk_ring cycles and, rounded up, 32 clk_core cycles
+(36 at 87.5 MHz), and it holds with all three functional clocks running. At power-up
 the three clocks are started, the three resets are held low together for at
 least 400 ns and then released in any order. During a core reset
 ``dither_chip`` is all zero, which the front end must take as a chip of -1 on

@@ -244,7 +244,7 @@ is for this stage, and leaves it as a response:
    * - [43:40]
      - 0
    * - [39:32]
-     - address of the last completed read, kept across a core reset and 0
+     - address of the last accepted read, kept across a core reset and 0
        after a ring reset
    * - [31:0]
      - data of the last completed read, whatever [44] shows, kept across a

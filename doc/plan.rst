@@ -556,7 +556,7 @@ simulator.
        low.
 
 Each reset must be held low for at least 400 ns, which is 8 clk_ring cycles
-and 32 clk_core cycles (36 at 87.5 MHz), with all three functional clocks
+and, rounded up, 32 clk_core cycles (36 at 87.5 MHz), with all three functional clocks
 running. That covers the two-stage synchronizers of the other domains, the
 FIFO's clear on both sides and the handshake's return to idle.
 
@@ -681,10 +681,10 @@ the same way as above.
 
 Every count in the design is in clock cycles, so the function and the cycle
 figures are release 1.1's. What is given in nanoseconds stays so: each reset
-is held low for at least 400 ns, which is 36 clk_core cycles at 87.5 MHz (see
-`Resets`_), and a ring command completes within 2,400 ns of its acceptance,
-about 210 clk_core cycles. The ring carries fewer frames between two core
-events than at 78.75 MHz.
+is held low for at least 400 ns, which is 36 clk_core cycles at 87.5 MHz,
+rounded up (see `Resets`_), and a ring command completes within 2,400 ns of
+its acceptance, about 210 clk_core cycles. The ring carries fewer frames
+between two core events than at 78.75 MHz.
 
 The port budgets are the neighbours' own delays and stay in nanoseconds. At
 the slow corner a clk_core path has 11.428 ns less 0.38 ns of uncertainty
