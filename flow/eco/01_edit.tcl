@@ -145,12 +145,16 @@ foreach item $patch_edits {
       lappend cells {*}[dict get $cell_copies $name]
     }
     foreach cell $cells {
+      # the tree stage holds its hand-placed clock gates; a pin may still move
+      set held [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
       set iterm [find_pin $cell $pin]
       if {[$iterm getNet] ne "NULL"} {
         lappend released [[$iterm getNet] getName]
         $iterm disconnect
       }
       $iterm connect $net
+      $cell setDoNotTouch $held
       lappend edited $cell
     }
   }
