@@ -293,3 +293,4 @@ include eco.mk
 include flow/eco_stage.mk
 include grade.mk
 include clock_eco.mk
+include r14.mk
