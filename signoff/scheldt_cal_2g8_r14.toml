@@ -20,6 +20,7 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the numbered cells are gates of the changed cones, and the rebuffer, remap and load_slew cells are buffers that the base layout's repair put on their nets; the change replaces those cones and removes no other cell"
 except = [
   "_29295_", "_29437_", "_29438_", "_30860_", "_50321_", "_50322_",
   "_50323_", "_50326_", "_50327_", "_50329_", "_50330_", "_50332_",

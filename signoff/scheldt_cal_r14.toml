@@ -18,6 +18,7 @@ gds = "$flow/final.gds"
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the numbered cells, and the eco_ cells that release 1.1's ECO added, are gates of the changed cones, and the rebuffer and load_slew cells are buffers that the base layout's repair put on their nets; the change replaces those cones and removes no other cell"
 except = [
   "_45520_", "_45521_", "_45522_", "_45524_", "_45526_", "_45528_",
   "_45529_", "_45530_", "_45531_", "_45532_", "_45533_", "_45534_",
