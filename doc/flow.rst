@@ -10,8 +10,11 @@ grade's testbench patch (``grade/testbench_timing.patch``), and is
 synthesized and laid out anew at 87.5 MHz. Release 1.3 (``clock_eco.mk``) is
 a clock ECO stage, ``flow/clock_eco/01_edit.tcl``, on the routed databases of
 release 1.1 and of the grade, followed by release 1.1's ECO routing and
-finishing stages. The tools that run each step are named in
-``tools/README.rst``.
+finishing stages. Release 1.4 (``r14.mk``) applies
+``eco/interlock_reset_writes.patch`` to each of those two copies after their
+own patches, synthesizes both and runs release 1.1's ECO stages on the two
+routed databases of release 1.3, with release 1.3's synthesis as the old
+netlist. The tools that run each step are named in ``tools/README.rst``.
 
 The layout flow has one script per stage in ``flow/``, each starting from the
 database that the stage before it saved. A stage runs again only when the
@@ -45,7 +48,7 @@ Make targets
 ------------
 
 ``make ci`` runs the landing checks, ``make signoff`` builds every release
-from a clean checkout and judges release 1.0 and both release 1.3 layouts,
+from a clean checkout and judges release 1.0 and both release 1.4 layouts,
 and ``make handoff`` writes release 1.0's hand-off views. The other targets
 build or check one part.
 
@@ -81,7 +84,7 @@ build or check one part.
      - everything from a clean checkout to GDS, the own checks, the hand-off,
        then a whole sign-off run (``SIGNOFF_FLAGS=--record`` renews
        ``runs/signoff.csv``), for release 1.0 and then for the two release
-       1.3 layouts; releases 1.1 and 1.2 are built as their bases
+       1.4 layouts; releases 1.1, 1.2 and 1.3 are built as their bases
    * - ``make eco-src``, ``make eco-synth``, ``make eco-equiv``
      - the patched copy, its synthesis, and its equivalence with the patched
        RTL
@@ -142,6 +145,23 @@ build or check one part.
    * - ``make signoff-run-r13-eco``, ``make signoff-run-r13-2g8``
      - the whole sign-off run of each release 1.3 layout
    * - ``make release-run-r13-eco``, ``make release-run-r13-2g8``
+     - each one's ``--release`` run, in an output folder of its own
+   * - ``make r14-src``, ``make r14-eco-synth``, ``make r14-eco-equiv`` (and
+       the same with ``r14-2g8``)
+     - release 1.4's two patched copies, in ``build/r14/eco/src`` and
+       ``build/r14/2g8/src``, their synthesis, and its equivalence with the
+       patched RTL
+   * - ``make r14-eco-route``, ``make r14-2g8-route``
+     - release 1.4's ECO on each release 1.3 routed database, in
+       ``build/r14/eco/flow`` and ``build/r14/2g8/flow``
+   * - ``make r14-eco-check-routed``, ``make r14-eco-sim-checks``,
+       ``make r14-eco-handoff``, ``make r14-eco-equiv-final`` (and the same
+       with ``r14-2g8``), each ``-bad-input`` where the base has one
+     - the own checks, scan and reset simulation, hand-off views and
+       equivalence of a release 1.4 layout
+   * - ``make signoff-run-r14-eco``, ``make signoff-run-r14-2g8``
+     - the whole sign-off run of each release 1.4 layout
+   * - ``make release-run-r14-eco``, ``make release-run-r14-2g8``
      - each one's ``--release`` run, in an output folder of its own
 
 ``build/`` should be a link to a folder with room for a few GB (the flow's

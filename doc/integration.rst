@@ -13,13 +13,15 @@ the block.
 Delivered layouts
 -----------------
 
-The block is delivered as two layouts of release 1.3, one at 78.75 MHz and
+The block is delivered as two layouts of release 1.4, one at 78.75 MHz and
 one for the 2.8 GS/s grade of the DAC at 87.5 MHz. Both carry release 1.1's
-function, the update gate included. Release 1.3 is a clock ECO on a routed
-layout and changes clock cells only. It adds a second clk_core root buffer,
-gives the second clk_scan delay stage a shorter cell and puts a buffer ahead
-of the ring mux's scan input, which acts in shift mode only. Ports, pins,
-outline, macros and the clk_obs tree are those of the base layout.
+function, the update gate included, with three faults mended: interlock 2's
+256 cycles count from the last trim transfer, and neither the observation
+FIFO nor the ring side of the command crossing rewrites a word while its own
+side is held in reset. Release 1.4 is a functional ECO on the routed layouts
+of release 1.3, which had added a second clk_core root buffer, a shorter
+second clk_scan delay stage and a buffer ahead of the ring mux's scan input.
+Ports, pins, outline, macros and clock trees are those of the base layout.
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +39,14 @@ outline, macros and the clk_obs tree are those of the base layout.
      - 9,004 scan flip-flops
      - 9,004 scan flip-flops
    * - Hand-off views
-     - ``build/r13/eco/handoff/``
-     - ``build/r13/2g8/handoff/``
+     - ``build/r14/eco/handoff/``
+     - ``build/r14/2g8/handoff/``
 
 Release 1.1's ECO kept release 1.0's outline, pins, macros and power grid, so
 the 78.75 MHz block has release 1.0's outline, pins and power grid. The grade
 is 52.44 um wider. Where the grade differs from the 78.75 MHz block, each
 section below says so. What each release changed, and its sign-off runs, are
-given in *Scheldt-CAL releases*, sections Release 1.0 to Release 1.3.
+given in *Scheldt-CAL releases*, sections Release 1.0 to Release 1.4.
 
 Outline and placement
 ---------------------
@@ -192,7 +194,7 @@ pins. Straps that stop at the block's edge must be bridged on met5 across the
 20.24 um margin to the ends of the pins.
 
 The power of the testbench's sustained workload at the typical corner, as
-the sign-off command measures it on the release 1.3 layouts:
+the sign-off command measures it on the release 1.4 layouts:
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +256,14 @@ routed tree. The clk_core mux drives two root buffers, each of which drives
 every other line buffer of the tree.
 
 The tables below give the insertion from each clock pin to its sinks, in ns,
-as written to ``clock_insertion.txt`` in each release 1.3 hand-off folder by
-``make r13-eco-handoff`` (78.75 MHz block) and ``make r13-2g8-handoff``
+as written to ``clock_insertion.txt`` in each release 1.4 hand-off folder by
+``make r14-eco-handoff`` (78.75 MHz block) and ``make r14-2g8-handoff``
 (grade). The insertion is measured from an ideal edge at the pin on the
 hand-off netlist and parasitics, as the late arrival with the block's 5%
 derate and the parasitics extracted at each corner (maximum RC rules at ss,
 nominal at tt, minimum at ff).
 
-.. list-table:: 78.75 MHz block, from ``build/r13/eco/handoff/clock_insertion.txt``
+.. list-table:: 78.75 MHz block, from ``build/r14/eco/handoff/clock_insertion.txt``
    :header-rows: 1
 
    * - corner
@@ -275,63 +277,63 @@ nominal at tt, minimum at ff).
      - clk_core
      - registers
      - 8338
-     - 2.687
-     - 2.879
+     - 2.686
+     - 2.880
      - 3.100
    * - ss_100C_1v60
      - clk_core
      - macros
      - 16
      - 2.743
-     - 2.808
-     - 2.901
+     - 2.809
+     - 2.904
    * - ss_100C_1v60
      - clk_obs
      - registers
      - 432
-     - 1.424
-     - 1.452
-     - 1.467
+     - 1.428
+     - 1.456
+     - 1.472
    * - ss_100C_1v60
      - clk_ring
      - registers
      - 234
-     - 1.111
-     - 1.120
-     - 1.129
+     - 1.113
+     - 1.121
+     - 1.130
    * - tt_025C_1v80
      - clk_core
      - registers
      - 8338
-     - 1.456
-     - 1.570
+     - 1.460
+     - 1.571
      - 1.662
    * - tt_025C_1v80
      - clk_core
      - macros
      - 16
-     - 1.497
+     - 1.498
      - 1.536
      - 1.590
    * - tt_025C_1v80
      - clk_obs
      - registers
      - 432
-     - 0.767
-     - 0.783
-     - 0.791
+     - 0.769
+     - 0.784
+     - 0.794
    * - tt_025C_1v80
      - clk_ring
      - registers
      - 234
      - 0.604
-     - 0.610
-     - 0.616
+     - 0.611
+     - 0.617
    * - ff_n40C_1v95
      - clk_core
      - registers
      - 8338
-     - 0.953
+     - 0.956
      - 1.046
      - 1.107
    * - ff_n40C_1v95
@@ -345,9 +347,9 @@ nominal at tt, minimum at ff).
      - clk_obs
      - registers
      - 432
-     - 0.514
+     - 0.515
      - 0.525
-     - 0.531
+     - 0.532
    * - ff_n40C_1v95
      - clk_ring
      - registers
@@ -356,7 +358,7 @@ nominal at tt, minimum at ff).
      - 0.414
      - 0.418
 
-.. list-table:: 2.8 GS/s grade, from ``build/r13/2g8/handoff/clock_insertion.txt``
+.. list-table:: 2.8 GS/s grade, from ``build/r14/2g8/handoff/clock_insertion.txt``
    :header-rows: 1
 
    * - corner
@@ -370,71 +372,71 @@ nominal at tt, minimum at ff).
      - clk_core
      - registers
      - 8338
-     - 2.678
-     - 2.935
+     - 2.684
+     - 2.937
      - 3.090
    * - ss_100C_1v60
      - clk_core
      - macros
      - 16
      - 2.898
-     - 2.978
+     - 2.981
      - 3.067
    * - ss_100C_1v60
      - clk_obs
      - registers
      - 432
-     - 1.388
-     - 1.411
-     - 1.427
+     - 1.389
+     - 1.414
+     - 1.433
    * - ss_100C_1v60
      - clk_ring
      - registers
      - 234
      - 1.115
-     - 1.121
+     - 1.122
      - 1.129
    * - tt_025C_1v80
      - clk_core
      - registers
      - 8338
-     - 1.456
-     - 1.601
+     - 1.460
+     - 1.602
      - 1.683
    * - tt_025C_1v80
      - clk_core
      - macros
      - 16
-     - 1.580
-     - 1.628
-     - 1.678
+     - 1.584
+     - 1.629
+     - 1.679
    * - tt_025C_1v80
      - clk_obs
      - registers
      - 432
      - 0.748
-     - 0.761
-     - 0.768
+     - 0.763
+     - 0.770
    * - tt_025C_1v80
      - clk_ring
      - registers
      - 234
-     - 0.605
+     - 0.606
      - 0.610
      - 0.615
    * - ff_n40C_1v95
      - clk_core
      - registers
      - 8338
-     - 0.963
+     - 0.965
      - 1.068
      - 1.127
    * - ff_n40C_1v95
      - clk_core
      - macros
      - 16
-     - 1.046
-     - 1.084
+     - 1.048
+     - 1.085
      - 1.121
    * - ff_n40C_1v95
      - clk_obs
@@ -442,14 +444,14 @@ nominal at tt, minimum at ff).
      - 432
      - 0.502
      - 0.512
-     - 0.517
+     - 0.518
    * - ff_n40C_1v95
      - clk_ring
      - registers
      - 234
      - 0.410
      - 0.414
-     - 0.417
+     - 0.418
 
 The insertion grows with the transition at the pin. Driven by the
 ``sky130_fd_sc_hd__buf_2`` that the block's constraints assume at every
@@ -480,12 +482,12 @@ right figure for its own driver.
 The top level should drive clk_core with a clock buffer of its own tree and
 balance the front end's registers against the block's mean clk_core register
 insertion at the corner in question, counted from the clk_core pin. That
-balance must use the release 1.3 tables above, not the insertion of release
-1.0 or 1.2, because the clock ECO made every clk_core sink 0.12 to 0.16 ns
-earlier at ss than in its base layout. Release 1.1's ECO had also changed
-release 1.0's tree. The block's 3.5 ns limit on that insertion was judged with the
-buf_2 in place, at 3.349 ns in the 78.75 MHz block and 3.338 ns in the grade
-(ss, latest sink).
+balance must use the tables above, not the insertion of release 1.0 or 1.2,
+because release 1.3's clock ECO made every clk_core sink 0.12 to 0.16 ns
+earlier at ss than in its base layout, and release 1.1's ECO had also
+changed release 1.0's tree. Release 1.4 left the trees as they were. The
+block's 3.5 ns limit on that insertion was judged with the buf_2 in place, at
+3.349 ns in the 78.75 MHz block and 3.338 ns in the grade (ss, latest sink).
 
 clk_obs insertion stays as in the base layouts, about 1.41 ns (grade) to
 1.45 ns (78.75 MHz) from the pin at ss. Hold at the observation inputs is met
@@ -554,20 +556,20 @@ has at each boundary. The scan ports are not timed from the views.
      - 78.75 MHz block, setup / hold (ns)
      - Grade, setup / hold (ns)
    * - ``ref_valid``, ``ref_data``, ``trim_ready``
-     - +2.081 (ss) / +0.258 (ff)
-     - +1.125 (ss) / +0.241 (ff)
+     - +2.080 (ss) / +0.258 (ff)
+     - +1.123 (ss) / +0.241 (ff)
    * - ``trim_valid``, ``trim_data``, ``dither_chip``
-     - +3.770 (ss) / +0.285 (ff)
-     - +2.329 (ss) / +0.295 (ff)
+     - +3.771 (ss) / +0.285 (ff)
+     - +2.331 (ss) / +0.295 (ff)
    * - ``obs_valid``, ``obs_data``
-     - +5.525 (ss) / +0.727 (tt)
-     - +4.310 (ss) / +0.670 (ss)
+     - +5.545 (ss) / +0.725 (tt)
+     - +4.355 (ss) / +0.649 (ss)
    * - ``ring_data_in``, ``ring_frame_in``
-     - +28.101 (ss) / +0.221 (ff)
-     - +27.788 (ss) / +0.252 (ff)
+     - +28.100 (ss) / +0.221 (ff)
+     - +27.791 (ss) / +0.253 (ff)
    * - ``ring_data_out``, ``ring_frame_out``
-     - +27.565 (ss) / +0.445 (ff)
-     - +27.533 (ss) / +0.459 (ff)
+     - +27.563 (ss) / +0.445 (ff)
+     - +27.532 (ss) / +0.460 (ff)
 
 Resets
 ------
@@ -694,10 +696,10 @@ arrival, which is written out in the resolved ``shift`` constraints.
 Hand-off files
 --------------
 
-``make r13-eco-handoff`` writes the files below for the 78.75 MHz block into
-``build/r13/eco/handoff/``, from the routed layout of its clock ECO in
-``build/r13/eco/flow``. ``make r13-2g8-handoff`` does the same for the grade,
-from ``build/r13/2g8/flow`` into ``build/r13/2g8/handoff/``. Each then reads
+``make r14-eco-handoff`` writes the files below for the 78.75 MHz block into
+``build/r14/eco/handoff/``, from the routed layout of its ECO in
+``build/r14/eco/flow``. ``make r14-2g8-handoff`` does the same for the grade,
+from ``build/r14/2g8/flow`` into ``build/r14/2g8/handoff/``. Each then reads
 every view back and checks it. ``make handoff`` and ``make grade-handoff``
 still write the views of releases 1.0 and 1.2 into ``build/handoff/`` and
 ``build/2g8/handoff/``, and these are not the delivered blocks.
@@ -752,12 +754,12 @@ What the hand-off checks
 ------------------------
 
 Each view is read back in a tool session of its own. The checks are given in
-the run record *Hand-off views*, and both release 1.3 hand-offs pass them. In
+the run record *Hand-off views*, and both release 1.4 hand-offs pass them. In
 short, the LEF is held to the pin plan above and to the routed DEF, the GDS
 to the DEF and to the kit's SRAM layouts, each Liberty view is timed at the
 top level against the port budgets, and the clock insertion is rebuilt from
 the hand-off netlist and parasitics at each corner.
-``make r13-eco-handoff-bad-input`` and ``make r13-2g8-handoff-bad-input``
+``make r14-eco-handoff-bad-input`` and ``make r14-2g8-handoff-bad-input``
 show every check failing on a bad input.
 
 What the top level must check
@@ -773,7 +775,7 @@ The block cannot check these, and they are left to the top level:
 - Timing, power and IR drop through the SRAMs, which rest on the macros'
   typical-only views, derated by 10%. The block's figures for them are
   estimates, and the SRAMs are black boxes in the block's DRC and LVS.
-- The top level's balance of clk_core against release 1.3's insertion
+- The top level's balance of clk_core against release 1.4's insertion
   tables, and flat timing across the block's boundary in every mode, the test
   modes included.
 - DRC and LVS of the merged GDS in the top-level layout, and the top level's

@@ -522,7 +522,10 @@ acknowledge are registered once more after their ``cal_sync``, so that the
 clear reaches the receiving side no later than any change that the reset
 makes to them, and the clear takes priority. FIFO words and handshake data
 carry no reset. This keeps a reset of one domain from changing a register
-that a running domain samples in mid-cycle. Every clock gate is open while
+that a running domain samples in mid-cycle. For the same reason a side that
+is held in reset writes neither a FIFO word nor the ring command word,
+because the other side can still take one for two of its clock edges before
+it sees the reset. Every clock gate is open while
 the core reset is asserted, so that gated registers take their reset in any
 simulator.
 
