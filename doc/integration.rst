@@ -206,11 +206,11 @@ the sign-off command measures it on the release 1.4 layouts:
      - 117.5
      - 20.65
    * - Grade, at 87.5 MHz
-     - 126.4
-     - 21.86
+     - 126.5
+     - 21.88
 
 These figures are the sign-off command's, from the whole sign-off run of
-each layout (fresh-clone ``make signoff`` of 5d4b7cb). The SRAMs' share is an
+each layout (fresh-clone ``make signoff`` of 5ed024f). The SRAMs' share is an
 estimate, because the SRAMs have typical views only.
 
 Static IR drop is limited to 3% of the supply on each rail, from the top
@@ -218,7 +218,7 @@ level's sources to any cell. The proposed split gives the block 1.5% from its
 met5 pins to its cells, with the sustained workload as activity and 3 mW for
 each SRAM, and gives the top level's grid the other 1.5% to the block's pins.
 The sign-off command measures the block's share fed at the met5 pins: 0.037%
-(0.67 mV) at 78.75 MHz and 0.042% (0.75 mV) for the grade on the worst rail,
+(0.67 mV) at 78.75 MHz and 0.042% (0.76 mV) for the grade on the worst rail,
 in the same runs as the power. These figures are estimates for the same
 reason as the power.
 

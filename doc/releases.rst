@@ -5,8 +5,9 @@ A release of ``scheldt_cal`` is a commit whose fresh clone rebuilds the
 layout from the checkout and passes the whole sign-off run. Release 1.0 is
 the block's first release, at 78.75 MHz. Release 1.1 adds the update gate to
 that layout as a functional ECO. Release 1.2 is the 2.8 GS/s speed grade.
-Release 1.3 is a clock ECO on the routed layouts of releases 1.1 and 1.2,
-and its two layouts are the ones delivered.
+Release 1.3 is a clock ECO on the routed layouts of releases 1.1 and 1.2.
+Release 1.4 mends three RTL faults by a functional ECO on the two release 1.3
+layouts, and its two layouts are the ones delivered.
 
 Timing is at the slow corner (ss, 100 C, 1.60 V) unless noted. The SRAMs
 have typical views only, so every figure of timing, power or IR drop through
@@ -485,3 +486,127 @@ Open
   at some window placements, the ``UPDATE_GATE`` band of the grade's
   testbench, the late core-reset case of ``resets``, ``latency`` seed 2 by
   0.005 LSB and the typical-only SRAM views.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 5ed024f. It mends three faults of release 1.1's RTL,
+which every later release carried, and carries the mends into the two routed
+databases of release 1.3 (DEF md5 46d6fffc at 78.75 MHz, 8c497d9f for the
+grade) by release 1.1's ECO stages:
+
+- Interlock 2 counted its 256 cycles from the update unit's done pulse, two
+  cycles after the last trim transfer *T*, and decided the boundary in
+  between on the count left from the update before. A capture could start in
+  *T* + 3, with every trim changing inside its block, and boundaries from
+  *T* + 256 to *T* + 259 were lost. The count now runs so that the first
+  boundary allowed is *T* + 256.
+- The observation FIFO wrote slot 0 on every clk_obs edge while its write
+  side was held in reset, and the read side could still deliver that word
+  in the two clk_core cycles before it saw the reset. A window could then
+  complete with a sample from after the reset.
+- The ring side of the command crossing rewrote its command word when a
+  frame ended during a ring reset, while the core could still accept the
+  request that the reset had cleared.
+
+The change is ``eco/interlock_reset_writes.patch``, applied by ``r14.mk`` to a
+copy after the update gate's patch (and for the grade after its testbench
+patch), so every earlier release still builds from the checkout as it did.
+The patch also extends the ``stalls`` and ``resets`` runs of the testbench.
+Each layout has its own sign-off configuration
+(``signoff/scheldt_cal_r14.toml``, ``signoff/scheldt_cal_2g8_r14.toml``) with
+the locked limits of its clock, a ``[frozen]`` table against its base DEF and
+goals for what the ECO may change. Its record is `Release 1.4, interlock 2
+and the writes of a side in reset <../runs/15_interlock_reset.rst>`__.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Record
+   * - ``make signoff SIGNOFF_FLAGS=--record`` on 5ed024f, fresh clone,
+       empty build folder (102 minutes)
+     - SIGNOFF PASS for release 1.0 (29 checks, DEF md5 aeaa93e3), for
+       release 1.4 at 78.75 MHz (30 checks, 2101cd7d) and for release 1.4's
+       grade (30 checks, 4a109b88), every own check passing on the three
+       layouts. Releases 1.1, 1.2 and 1.3 were rebuilt to e418c8fe,
+       2b409ca0, 46d6fffc and 8c497d9f as the bases and not judged again.
+     - `Release 1.4 <../runs/15_interlock_reset.rst>`__
+   * - ``make release-run-r14-eco`` and ``make release-run-r14-2g8``
+       (``signoff run ... --release``) on that run's two release 1.4
+       layouts, each with its own output folder (25 and 24 minutes)
+     - SIGNOFF PASS for each, 31 checks passed, ``lock``, ``frozen``,
+       ``goals`` and ``record`` (17 of 17) among them, nothing open
+     - `Release 1.4 <../runs/15_interlock_reset.rst>`__
+
+Figures of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, 78.75 MHz
+     - Release 1.4, 78.75 MHz
+     - Release 1.3, grade
+     - Release 1.4, grade
+   * - Setup / hold, worst over modes and corners (sign-off)
+     - +0.894 / +0.110 ns
+     - +0.894 / +0.110 ns
+     - +0.862 / +0.123 ns
+     - +0.866 / +0.124 ns
+   * - Cells added, removed, resized, moved by the ECO (sign-off)
+     - 2, 0, 1, 0
+     - 148, 88, 0, 0
+     - 2, 0, 1, 0
+     - 139, 70, 0, 0
+   * - Nets routed again by the ECO (sign-off)
+     - 8
+     - 791
+     - 6
+     - 775
+   * - Hold buffers (own script)
+     - 0.36%
+     - 0.42%
+     - 0.42%
+     - 0.47%
+   * - Synthesized cells (sign-off)
+     - 36,194
+     - 36,329
+     - 36,906
+     - 37,023
+   * - Power of the sustained workload, tt (sign-off)
+     - 117.5 mW
+     - 117.5 mW
+     - 126.4 mW
+     - 126.5 mW
+
+Closed
+~~~~~~
+
+- The first code boundary that interlock 2 allows after an update lies in
+  cycle *T* + 256, shown at the ports by the ``stalls`` run at 3, 254 and
+  255 cycles (no capture) and 256 to 259 cycles (capture), at both periods.
+- A window cut by an observation reset in its last cycles completes with
+  the words written before the reset, or aborts, over 128 FIFO epochs of the
+  ``resets`` run at both periods.
+- Neither side of a crossing writes a word while it is held in reset.
+
+Open
+~~~~
+
+- The ring command word's mend has no test: its fault needs the core to
+  hold a cleared request behind an earlier command for longer than one
+  frame, which the 2,400 ns bound on a command rules out.
+- The testbench builds only the 21-lane design, so the new cases have not
+  been run at 16 lanes.
+- The open items of releases 1.1 to 1.3 that the change does not touch stay
+  open for the release 1.4 layouts: the convergence of the ``workload`` run
+  at some window placements, the ``UPDATE_GATE`` band of the grade's
+  testbench, the late core-reset case of ``resets``, ``latency`` seed 2 by
+  0.005 LSB, the update gate's twins in the 78.75 MHz layout, the clk_obs
+  target and the typical-only SRAM views.

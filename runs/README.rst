@@ -458,6 +458,56 @@ compares against.
      - 0
      - clean
      - 508,340 / 509,664
+   * - 15_interlock_reset, ECO run 1
+     - release 1.4's patch on the grade's release 1.3 layout
+     - stopped in the edit: a pin of a held clock-gate copy (ODB-0370)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 15_interlock_reset, ECO runs 2 and 3
+     - 91d0aa0, working tree, both layouts
+     - routed, own checks all passing, partial sign-off runs of the grade
+       (layout, logic, timing: frozen and goals failed on a missing reason,
+       then passed) and of the 78.75 MHz function group (passed)
+     - +0.57 / +0.61 (stage timer)
+     - 0
+     - +0.12 / +0.13 (stage timer)
+     - 0
+     - 0 router violations
+     - 508,723 / 510,166
+   * - 15_interlock_reset, make signoff
+     - 5ed024f, fresh clone, empty build folder
+     - make signoff, three whole sign-off runs: PASS (release 1.0, 29
+       checks), PASS (release 1.4 at 78.75 MHz, 30), PASS (release 1.4
+       grade, 30), 102 minutes
+     - +1.351 / +0.894 / +0.866
+     - 0
+     - +0.139 / +0.110 / +0.124
+     - 0
+     - clean
+     - 465,962 / 508,723 / 510,166
+   * - 15_interlock_reset, CI
+     - clean checkout of 5ed024f, empty HOME
+     - .ci/run, 16 steps passed in 915 s beside a sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 15_interlock_reset, --release
+     - the two release 1.4 layouts of that run
+     - signoff run --release on each: SIGNOFF PASS, 31 checks, record 17 of
+       17 (25 and 24 minutes)
+     - +0.894 / +0.866
+     - 0
+     - +0.110 / +0.124
+     - 0
+     - clean
+     - 508,723 / 510,166
 
 The RTL was frozen at commit da22506, after the first whole sign-off run of
 the routed design. A later RTL change needs a reason from a report, a review

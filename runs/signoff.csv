@@ -44,6 +44,21 @@ scheldt_cal-r13,setup_slack_ns,0.894103
 scheldt_cal-r13,synth_cells,36194
 scheldt_cal-r13,timed_endpoints,46091
 scheldt_cal-r13,wire_length_um,2.7534e+06
+scheldt_cal-r14,bench_block_cycles,1536
+scheldt_cal-r14,bench_trim_update_cycles,133
+scheldt_cal-r14,cell_area_um2,508723
+scheldt_cal-r14,core_area_um2,5.05195e+06
+scheldt_cal-r14,die_area_um2,5.3507e+06
+scheldt_cal-r14,excepted_endpoints,1623
+scheldt_cal-r14,exceptions,21
+scheldt_cal-r14,hold_slack_ns,0.109829
+scheldt_cal-r14,max_delays_ns,19.047
+scheldt_cal-r14,period_ns,12.698
+scheldt_cal-r14,power_mw,117.496
+scheldt_cal-r14,setup_slack_ns,0.894157
+scheldt_cal-r14,synth_cells,36329
+scheldt_cal-r14,timed_endpoints,46092
+scheldt_cal-r14,wire_length_um,2.75686e+06
 scheldt_cal_2g8,bench_block_cycles,1536
 scheldt_cal_2g8,bench_trim_update_cycles,133
 scheldt_cal_2g8,cell_area_um2,509633
@@ -74,3 +89,18 @@ scheldt_cal_2g8-r13,setup_slack_ns,0.861595
 scheldt_cal_2g8-r13,synth_cells,36906
 scheldt_cal_2g8-r13,timed_endpoints,46077
 scheldt_cal_2g8-r13,wire_length_um,2.65596e+06
+scheldt_cal_2g8-r14,bench_block_cycles,1536
+scheldt_cal_2g8-r14,bench_trim_update_cycles,133
+scheldt_cal_2g8-r14,cell_area_um2,510166
+scheldt_cal_2g8-r14,core_area_um2,5.14551e+06
+scheldt_cal_2g8-r14,die_area_um2,5.44841e+06
+scheldt_cal_2g8-r14,excepted_endpoints,1643
+scheldt_cal_2g8-r14,exceptions,21
+scheldt_cal_2g8-r14,hold_slack_ns,0.124454
+scheldt_cal_2g8-r14,max_delays_ns,17.142
+scheldt_cal_2g8-r14,period_ns,11.428
+scheldt_cal_2g8-r14,power_mw,126.472
+scheldt_cal_2g8-r14,setup_slack_ns,0.866203
+scheldt_cal_2g8-r14,synth_cells,37023
+scheldt_cal_2g8-r14,timed_endpoints,46078
+scheldt_cal_2g8-r14,wire_length_um,2.66634e+06

@@ -9,8 +9,9 @@ lanes, and steps each trim against its gradient. The block is one flat level,
 `scheldt_cal`, in sky130hd with eight SRAM macros. Releases 1.0 and 1.1 run at
 78.75 MHz. Release 1.2, the 2.8 GS/s speed grade, carries release 1.1's
 function in a layout of its own at 87.5 MHz. Release 1.3 is a clock ECO on
-the routed layouts of releases 1.1 and 1.2, and its two layouts are the ones
-delivered. Releases 1.0, 1.1, 1.2 and 1.3 are signed off.
+the routed layouts of releases 1.1 and 1.2. Release 1.4 mends three RTL
+faults by a functional ECO on the two release 1.3 layouts, and its two
+layouts are the ones delivered. Releases 1.0 to 1.4 are signed off.
 
 ![Routed layout of the 2.8 GS/s grade, standard cells coloured by unit, with the clk_core trunk](doc/layout_2g8.png)
 
@@ -18,36 +19,37 @@ delivered. Releases 1.0, 1.1, 1.2 and 1.3 are signed off.
 
 Release 1.0's figures are those of the closure run (commit 3883ec1), which
 its release runs repeated, with its clock slew from the fresh-clone
-`make signoff` of 486ad81. Release 1.3's figures are from the fresh-clone
-`make signoff` of 5d4b7cb and the own checks of the same layouts
-([runs/14_clock_eco.rst](runs/14_clock_eco.rst)). Releases 1.1 and 1.2, the
-bases of release 1.3, are given in [doc/releases.rst](doc/releases.rst).
+`make signoff` of 486ad81. Release 1.4's figures are from the fresh-clone
+`make signoff` of 5ed024f and the own checks of the same layouts
+([runs/15_interlock_reset.rst](runs/15_interlock_reset.rst)). Releases 1.1 to
+1.3, the bases of release 1.4, are given in
+[doc/releases.rst](doc/releases.rst).
 Timing is at the slow corner (ss, 100 C, 1.60 V) unless noted. The SRAMs
 have typical views only, so their paths, power and IR drop are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.3, 78.75 MHz | Release 1.3, grade | Judged by |
+| Target | Limit | Release 1.0 | Release 1.4, 78.75 MHz | Release 1.4, grade | Judged by |
 |---|---|---|---|---|---|
-| Clock, setup in func at ss | 78.75 MHz (12.698 ns), 87.5 MHz (11.428 ns) for the grade | +1.351 ns | +0.894 ns | +0.862 ns | sign-off |
-| Hold, func and shift, ss and ff | 0 ns | +0.139 ns (ff) | +0.110 ns (ff) | +0.123 ns (ff) | sign-off |
-| Hold at tt, func / shift and capture | 0 ns | +0.260 / +0.160 ns | +0.240 / +0.240 ns | +0.260 / +0.240 ns | own script |
+| Clock, setup in func at ss | 78.75 MHz (12.698 ns), 87.5 MHz (11.428 ns) for the grade | +1.351 ns | +0.894 ns | +0.866 ns | sign-off |
+| Hold, func and shift, ss and ff | 0 ns | +0.139 ns (ff) | +0.110 ns (ff) | +0.124 ns (ff) | sign-off |
+| Hold at tt, func / shift and capture | 0 ns | +0.260 / +0.160 ns | +0.240 / +0.240 ns | +0.260 / +0.260 ns | own script |
 | Hold by class, three modes, ss, tt and ff | 0 ns | met in all 51 class, mode and corner cells, worst +0.089 ns (scan, shift at ff) | met in all 51 cells | met in all 51 cells | own script |
-| Hold buffers | 8% of standard-cell area | 0.39% (371 cells, 1,834 um2) | 0.36% (371 cells, 1,834 um2) | 0.42% (442 cells, 2,165 um2) | own script |
-| clk_core insertion at ss | 3.5 ns | 3.063 to 3.342 ns registers, 3.11 to 3.28 ns macro clock pins | 2.936 to 3.349 ns registers, 2.992 to 3.151 ns macro clock pins | 2.926 to 3.338 ns registers, 3.147 to 3.316 ns macro clock pins | own script |
-| Skew per domain, ss | 0.6 ns | clk_core 0.28 ns, clk_obs 0.05 ns, clk_ring 0.02 ns, three trees in shift 0.52 ns | clk_core 0.413 ns, clk_obs 0.043 ns, clk_ring 0.018 ns, three trees in shift 0.413 ns | clk_core 0.412 ns, clk_obs 0.039 ns, clk_ring 0.014 ns, three trees in shift 0.412 ns | own script |
+| Hold buffers | 8% of standard-cell area | 0.39% (371 cells, 1,834 um2) | 0.42% (420 cells, 2,137 um2) | 0.47% (475 cells, 2,415 um2) | own script |
+| clk_core insertion at ss | 3.5 ns | 3.063 to 3.342 ns registers, 3.11 to 3.28 ns macro clock pins | 2.936 to 3.349 ns registers, 2.993 to 3.153 ns macro clock pins | 2.932 to 3.338 ns registers, 3.147 to 3.317 ns macro clock pins | own script |
+| Skew per domain, ss | 0.6 ns | clk_core 0.28 ns, clk_obs 0.05 ns, clk_ring 0.02 ns, three trees in shift 0.52 ns | clk_core 0.414 ns, clk_obs 0.044 ns, clk_ring 0.018 ns, three trees in shift 0.414 ns | clk_core 0.406 ns, clk_obs 0.044 ns, clk_ring 0.014 ns, three trees in shift 0.406 ns | own script |
 | Clock slew at the sinks, tt | 150 ps | 124.7 ps | 131.0 ps | 127.1 ps | sign-off |
-| Starting utilization | 46%, 1.6:1 | 46.00% at 1.584:1 (47.85% routed) | release 1.0's floorplan (48.69% routed) | 46.00% at 1.616:1 (47.86% routed) | own script, CI check |
+| Starting utilization | 46%, 1.6:1 | 46.00% at 1.584:1 (47.85% routed) | release 1.0's floorplan (48.70% routed) | 46.00% at 1.616:1 (47.87% routed) | own script, CI check |
 | Outline | 5,360,000 um2, 5,460,000 um2 for the grade | 5,350,700 um2 (2,871.78 x 1,863.2 um) | release 1.0's, held by the frozen check | 5,448,407 um2 (2,924.22 x 1,863.2 um) | sign-off |
 | SRAM input slew | 0.5 ns | 0.37 ns at ss, 0.15 ns at ff | met (no own figure) | met (no own figure) | sign-off (limit), own script (figure) |
-| Gray pointer bit spread | half a clk_obs period (6.349 ns, 5.714 ns for the grade) | 0.90 ns at ss, 0.26 ns at ff | 0.88 ns at ss, 0.25 ns at ff | 1.16 ns at ss, 0.37 ns at ff | own script |
+| Gray pointer bit spread | half a clk_obs period (6.349 ns, 5.714 ns for the grade) | 0.90 ns at ss, 0.26 ns at ff | 0.90 ns at ss, 0.26 ns at ff | 0.92 ns at ss, 0.26 ns at ff | own script |
 | Port budgets, slew, capacitance | specification's limits | met | met | met | sign-off |
-| Static IR drop per rail | 3% | 0.037% VGND, 0.036% VPWR | 0.037% worst rail (0.67 mV) | 0.042% worst rail (0.75 mV) | sign-off |
-| Power, sustained workload | none | 111.2 mW (SRAMs 53.7 mW) | 117.5 mW (SRAMs 53.7 mW, clock network 20.7 mW) | 126.4 mW at 87.5 MHz (SRAMs 56.9 mW, clock network 21.9 mW) | sign-off |
+| Static IR drop per rail | 3% | 0.037% VGND, 0.036% VPWR | 0.037% worst rail (0.67 mV) | 0.042% worst rail (0.76 mV) | sign-off |
+| Power, sustained workload | none | 111.2 mW (SRAMs 53.7 mW) | 117.5 mW (SRAMs 53.7 mW, clock network 20.7 mW) | 126.5 mW at 87.5 MHz (SRAMs 56.9 mW, clock network 21.9 mW) | sign-off |
 | DRC, LVS | clean | clean | clean | clean | sign-off |
 | Block period | 1,536 cycles | 1,536 cycles | 1,536 cycles | 1,536 cycles | sign-off (bench) |
 | Trim update after the last pass | 140 cycles | 133 cycles | 133 cycles | 133 cycles | sign-off (bench) |
 | Coverage | 90% of lines and branches | 100% of lines and branches, one unreachable arm excluded | 100% of lines and branches, the same arm excluded | 100% of lines and branches, the same arm excluded | sign-off |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93%), 17 of 20 (85%) | 29 of 30 (96.7%), 18 of 20 (90%) | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off |
-| Synthesized cells | about 36,000 planned | 32,728 | 36,194 | 36,906 | sign-off |
+| Synthesized cells | about 36,000 planned | 32,728 | 36,329 | 37,023 | sign-off |
 | Scan chains | 8, one clock each | chains 0 to 4 of 1,266 cells, 5 of 1,267, 6 of 432, 7 of 234, all shift clean | chains 0 to 5 of 1,266, 1,286, 1,498, 1,561, 1,441 and 1,286 cells, 6 of 432, 7 of 234, all shift clean | chains 0 and 3 of 1,389 cells, 1, 2, 4 and 5 of 1,390, 6 of 432, 7 of 234, all shift clean | own script |
 | Control outputs after reset | never unknown | none unknown, RTL and netlist | none unknown, patched RTL and netlist | none unknown, patched RTL and netlist | own script |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, insertion | all written and read back clean | all written, every view check passes | all written, every view check passes | own script |
@@ -109,6 +111,28 @@ as the bases but not judged again, because their layouts (e418c8fe,
 2b409ca0) and configurations are unchanged since their own sign-off. The
 record is [runs/14_clock_eco.rst](runs/14_clock_eco.rst).
 
+### Release 1.4
+
+Release 1.4 is commit 5ed024f, a functional ECO on the two routed layouts of
+release 1.3, which `make` still builds byte for byte as its bases. It mends
+three faults of release 1.1's RTL: interlock 2 counted its 256 cycles from
+two cycles after the last trim transfer and could let a capture start three
+cycles after it, the observation FIFO wrote a word while its write side was
+held in reset, and the ring side of the command crossing could rewrite its
+command word during a ring reset. The RTL and test change is one patch,
+`eco/interlock_reset_writes.patch`, applied to a copy after the earlier
+patches, and release 1.1's ECO stages carry it into each routed database.
+Each layout has its own sign-off configuration with the locked limits of its
+clock, a frozen table against its base DEF and goals for what the ECO may
+change. A fresh-clone `make signoff SIGNOFF_FLAGS=--record` of 5ed024f passed
+for release 1.0 (29 checks) and for both release 1.4 layouts (30 checks each,
+DEF md5 2101cd7d at 78.75 MHz, 4a109b88 for the grade) in 102 minutes.
+A `--release` run on each release 1.4 layout, each with its own output
+folder, passed with 31 checks, `record` among them (17 of 17). Releases 1.1 to 1.3 are built in that run as the bases but not
+judged again, because their layouts (e418c8fe, 2b409ca0, 46d6fffc, 8c497d9f)
+and configurations are unchanged since their own sign-off. The record is
+[runs/15_interlock_reset.rst](runs/15_interlock_reset.rst).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -116,25 +140,26 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-test and the sign-off command's `lock`, `design`,
-`bench`, `mutants` and `coverage` checks on release 1.0 and on release 1.1's
-patched copy, and `design` and `bench` on the grade's copy. For release 1.0
-and the grade it also runs synthesis, the layout flow through global placement
-with the floorplan and scan check, the equivalence of the placed netlist with
-the RTL and the early sign-off run. Release 1.1's synthesized netlist is
-proven equal to its RTL, and both release 1.3 configurations are read and
-validated. The command ends with a line `N passed, N failed`,
-after about 23 minutes beside a sign-off run or 17 on an idle machine.
+`bench`, `mutants` and `coverage` checks on release 1.0 and on release 1.4's
+78.75 MHz copy, and `design` and `bench` on release 1.4's grade copy. For
+release 1.0 and the grade it also runs synthesis, the layout flow through
+global placement with the floorplan and scan check, the equivalence of the
+placed netlist with the RTL and the early sign-off run. Release 1.4's
+synthesized netlist is proven equal to its RTL, and the release 1.3 and 1.4
+configurations are read and validated. The command ends with a line
+`N passed, N failed`, after about 15 minutes beside a sign-off run.
 
-The whole build of releases 1.0 to 1.3 from a clean checkout, with the
-sign-off runs of release 1.0 and of both release 1.3 layouts (96 minutes on the build machine):
+The whole build of releases 1.0 to 1.4 from a clean checkout, with the
+sign-off runs of release 1.0 and of both release 1.4 layouts (102 minutes on
+the build machine):
 
     make signoff
 
 Release 1.0's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC and the
 clock insertion), each read back and checked, in `build/handoff/`.
-`make r13-eco-handoff` and `make r13-2g8-handoff` write those of the two
-delivered release 1.3 layouts in `build/r13/eco/handoff/` and
-`build/r13/2g8/handoff/`:
+`make r14-eco-handoff` and `make r14-2g8-handoff` write those of the two
+delivered release 1.4 layouts in `build/r14/eco/handoff/` and
+`build/r14/2g8/handoff/`:
 
     make handoff
 
@@ -160,6 +185,8 @@ Each item is described under the release that left it open, with the runs
 that give its figure. Those of releases 1.0 and 1.1 stand for the later
 releases where they apply.
 
+- The mend of the ring command word has no test: its fault needs a command held longer than one frame, which the interface rules out ([doc/releases.rst](doc/releases.rst), Release 1.4, Open).
+- The testbench builds only the 21-lane design, so the interlock and observation reset cases have not been run at 16 lanes ([doc/releases.rst](doc/releases.rst), Release 1.4, Open).
 - The `workload` convergence checks depend on where the capture windows fall, and 4 of 12 placements fail at both periods ([doc/releases.rst](doc/releases.rst), Release 1.2, Open).
 - At 87.5 MHz the grade's testbench is weaker than the released one in one band of `UPDATE_GATE` timing in the `gate` run ([doc/releases.rst](doc/releases.rst), Release 1.2, Open).
 - The released core-reset case of the `resets` run lands after the update that it is meant to cut ([doc/releases.rst](doc/releases.rst), Release 1.2, Open).
