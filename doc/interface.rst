@@ -244,8 +244,8 @@ is for this stage, and leaves it as a response:
    * - [43:40]
      - 0
    * - [39:32]
-     - address of the last accepted read, kept across a core reset and 0
-       after a ring reset
+     - address of the last read accepted before this frame, kept across a
+       core reset and 0 after a ring reset
    * - [31:0]
      - data of the last completed read, whatever [44] shows, kept across a
        core reset and 0 after a ring reset
@@ -409,13 +409,13 @@ last pass to the last trim transfer with ``trim_ready`` held at 1. Cycles
 are counted as the dither port counts them, and a transfer is in the cycle at
 whose closing edge ``trim_valid`` and ``trim_ready`` are both 1. The end of
 the last pass is the cycle *E* in which the dither counter reads 8 after the
-pass's last word. When the update unit is idle at *E* and no ring access to
-trim state is being served, ``trim_valid`` rises in cycle *E* + 8, and with
-``trim_ready`` held at 1 the words transfer in cycles *E* + 8 to *E* + 133.
+pass's last word. Unless an update or a ring access delays it (below),
+``trim_valid`` rises in cycle *E* + 8, and with ``trim_ready`` held at 1 the
+words transfer in cycles *E* + 8 to *E* + 133.
 The testbench therefore takes *E* as the cycle in which ``trim_valid`` rises
 less 8, and the figure is 133 at every lane count.
 
-A ring access to trim state served in cycle *E* - 1, *E* or *E* + 1 delays
-``trim_valid`` by one, two or three cycles. An update that finds the unit
-still sending at *E* waits for it, and ``trim_valid`` then rises ten cycles
-after that update's last transfer.
+A ring access to trim state that executes in cycle *E* - 2, *E* - 1 or *E*
+delays ``trim_valid`` by one, two or three cycles. An update whose
+predecessor's last transfer *T* is in cycle *E* - 1 or later waits for it,
+and ``trim_valid`` then rises in cycle *T* + 10.

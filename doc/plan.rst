@@ -376,6 +376,8 @@ Configuration timing
 --------------------
 
 Ring writes take effect in the core cycle in which the command executes.
+A write that executes in a setting's sampling cycle or in the two cycles
+before it may be taken there or first at the next sampling point.
 Units sample their settings at defined points so that a block is processed
 with one consistent set:
 

@@ -220,3 +220,27 @@ The make targets of ``r14.mk`` for the own checks, hand-off and sign-off
 runs follow those of ``clock_eco.mk`` for release 1.3 line for line, with
 other folders. Folding both into one template would change release 1.3's
 make file, which its stages' stamps include, so the two stay apart.
+
+Documents after the release
+---------------------------
+
+Four statements of the interface and the specification were corrected after
+5ed024f, documents only; the RTL, the layouts and the figures above are
+unchanged:
+
+- the response's [39:32] is the address of the last read accepted before the
+  frame: ``cal_ring`` builds the response from ``read_address_q`` in the cycle
+  in which that register takes a newly accepted read's address, which was
+  read in the RTL;
+- the ring accesses that delay ``trim_valid`` are counted from the command's
+  execution cycle (*E* - 2 to *E*), the cycle from which the specification's
+  configuration timing counts;
+- an update waits for its predecessor when that one's last transfer is in
+  *E* - 1 or later, and ``trim_valid`` then rises in *T* + 10;
+- a write executing in a setting's sampling cycle or the two before it may be
+  taken there or at the next sampling point; no requirement bears on that
+  cycle.
+
+The cycle counts of the last three were not simulated in this repository's
+runs; no test measures them. The update gate's locked patch and this
+release's patch applied to the edited documents without fuzz.
