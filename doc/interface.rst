@@ -417,5 +417,7 @@ less 8, and the figure is 133 at every lane count.
 
 A ring access to trim state that executes in cycle *E* - 2, *E* - 1 or *E*
 delays ``trim_valid`` by one, two or three cycles. An update whose
-predecessor's last transfer *T* is in cycle *E* - 1 or later waits for it,
-and ``trim_valid`` then rises in cycle *T* + 10.
+predecessor's last transfer *T* is in cycle *E* - 1 or later waits for it;
+``trim_valid`` then rises in cycle *T* + 10, or in *T* + 11, *T* + 12 or
+*T* + 13 when a ring access to trim state executes in cycle *T*, *T* + 1 or
+*T* + 2.

@@ -244,3 +244,13 @@ unchanged:
 The cycle counts of the last three were not simulated in this repository's
 runs; no test measures them. The update gate's locked patch and this
 release's patch applied to the edited documents without fuzz.
+
+A later correction, again documents only: an update that waited for its
+predecessor counts from *T* + 2 as a plain update counts from *E*, so a ring
+access to trim state that executes in *T*, *T* + 1 or *T* + 2 delays its
+``trim_valid`` to *T* + 11, *T* + 12 or *T* + 13, and the interface's
+sentence on the waiting update now says so. The cause was read in the
+sequencer and the trim update unit's RTL; the cycle counts come from
+measurements made outside this repository's runs and were not simulated
+here, and no test measures them. The update gate's locked patch and this
+release's patch applied to the edited documents without fuzz.
